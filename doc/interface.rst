@@ -179,8 +179,12 @@ A transfer ends in ERROR when:
 * ``ahb_hsize`` is not 2 or ``ahb_haddr[1:0]`` is not zero;
 * the address is not in the map below;
 * it writes a read-only register;
-* it writes COMMAND with a bit set whose request is still pending, or with any
-  bit set while the compute domain is seen in reset.
+* it writes APPLY or COMMIT while that request is pending (a command still in
+  its data phase counts as pending), or while the compute domain is seen in
+  reset.
+
+Every ERROR is decided from the address phase and the state of the slave, so
+an OKAY never needs a wait state.
 
 The address phase is captured by registers that take ``hresetn`` straight
 from the pin, so a transfer in the first cycle after ``hresetn`` rises is
@@ -221,10 +225,10 @@ Registers
      - 0
      - [15:0] slope of antenna 2; [31:16] slope of antenna 3
    * - 0x10
-     - COMMAND
+     - APPLY
      - WO, reads 0
-     - 0
-     - [0] apply the configuration; [1] write the staged weight column
+     - 
+     - a write of any value applies the configuration
    * - 0x14
      - STATUS
      - RW1C
@@ -232,6 +236,11 @@ Registers
      - [0] configuration request pending; [1] weight request pending;
        [2] compute domain seen in reset; [3] configuration request
        dropped (sticky); [4] weight request dropped (sticky)
+   * - 0x18
+     - COMMIT
+     - WO, reads 0
+     - 
+     - a write of any value writes the staged weight column
    * - 0x20 to 0x2C
      - WSTAGE0 to 3
      - RW
@@ -277,12 +286,21 @@ snapshot read as five words never tears.
 Commands
 --------
 
-COMMAND bit 0 copies CONFIG, LOOP, SLOPE01 and SLOPE23 into a holding copy and
-requests their transfer to the datapath. Bit 1 copies WSTAGE0 to 3 and WADDR
-into a second holding copy and requests a write of that column. The two
+A write to APPLY copies CONFIG, LOOP, SLOPE01 and SLOPE23 into a holding copy
+and requests their transfer to the datapath. A write to COMMIT copies WSTAGE0
+to 3 and WADDR into a second holding copy and requests a write of that
+column. The two
 requests have separate pending bits and can be outstanding together. A pending
 bit clears when the compute side acknowledges. The registers themselves can be
 written at any time; a change reaches the datapath only with the next apply.
+Except in the window below, a register write that completes after the
+command is not in the copy.
+
+In the first cycles after ``hresetn`` the ``hclk`` side's flag handshake is
+still unfinished (see :doc:`specification`, Crossing handshakes). A weight
+write accepted then is queued, shows pending, and loads its holding copy from
+the staging registers when it is sent. An apply in that window ends in ERROR,
+because the automatic apply of the reset is already pending.
 
 Ordering
 --------
@@ -309,12 +327,19 @@ Ordering
        Which block a read sees is free; the five words read through the
        0x40 copy always belong to one block.
    * - Register write and apply in one transfer sequence
-     - A write that completes before the COMMAND write is in the copy.
+     - A write that completes before the APPLY or COMMIT write is in the
+       copy.
    * - Pending request and ``rst_n``
-     - The request is dropped, its pending bit clears and its dropped bit
-       sets. The column is not written, or the configuration is not copied.
+     - A request that was sent is dropped, its pending bit clears and its
+       dropped bit sets. The column is not written, or the configuration is
+       not copied. A queued weight write is dropped and reported alike. STATUS
+       bit 0 then shows the automatic apply pending, so it can stay set
+       throughout.
    * - Pending request and ``hresetn``
-     - The request is dropped on both sides without a report.
+     - The request is dropped on both sides without a report. If
+       ``hresetn`` comes within a few cycles of the end of an earlier flag
+       handshake, a request that the compute side already sees can still be
+       served (see :doc:`specification`, Crossing handshakes).
    * - Start of block during or after a compute reset
      - Refused and counted until the automatic configuration copy is done.
    * - A second start within P - 1 cycles
@@ -327,4 +352,4 @@ The effects of ``rst_n`` or ``hresetn`` alone are listed in
 :doc:`specification` under Clocks and resets. After either reset the
 weight memories keep their contents, and the ``hclk`` side issues one
 configuration apply by itself once both domains are out of reset. STATUS
-bit 0 shows it pending like any other apply.
+bit 0 shows it pending like any other apply, from the start of the reset.

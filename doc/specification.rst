@@ -353,6 +353,115 @@ Every crossing goes through a synchronizer wrapper of two flip-flops:
   therefore seen by the other domain, and no toggle left at 1 from before the
   reset can be taken for a new request.
 
+Crossing handshakes
+~~~~~~~~~~~~~~~~~~~
+
+Every control bit of the crossing leaves a register of its sender and passes
+one synchronizer at its receiver. The wide buses are never synchronized. The
+sender loads its copy on the same edge as it flips the request toggle and
+leaves both alone until the acknowledge, and the receiver loads the copy into
+its own register only in a cycle in which its synchronized toggle differs
+from its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Driven in
+     - Kind
+     - Meaning
+   * - ``cfg_req``, ``cfg_ack``
+     - ``hclk``, ``clk``
+     - toggle
+     - configuration apply, with ``cfg_hold`` (89 bits)
+   * - ``wt_req``, ``wt_ack``
+     - ``hclk``, ``clk``
+     - toggle
+     - host weight write, with ``wt_hold`` (138 bits)
+   * - ``snap_req``, ``snap_ack``
+     - ``clk``, ``hclk``
+     - toggle
+     - status snapshot, with ``snap_data`` (160 bits)
+   * - ``h_flag``, ``c_flag``
+     - ``hclk``, ``clk``
+     - level
+     - the domain is in reset or its flag handshake is unfinished
+   * - ``c_seen_h``, ``h_seen_c``
+     - ``clk``, ``hclk``
+     - level
+     - the domain sees the far flag and its own toggles are all 0
+
+In normal operation the requests run as follows:
+
+* Apply. The ``hclk`` side loads ``cfg_hold`` from CONFIG, LOOP, SLOPE01 and
+  SLOPE23 and flips ``cfg_req``. In the first cycle with ``datapath_busy``
+  low, the compute side copies ``cfg_hold`` into ``cfg``, sets ``cfg_valid``
+  and flips ``cfg_ack``. STATUS bit 0 clears when the synchronized ``cfg_ack``
+  equals ``cfg_req``.
+* Weight write. The ``hclk`` side loads ``wt_hold`` from WSTAGE0 to 3 and
+  WADDR and flips ``wt_req``. The compute side captures ``wt_hold`` in its own
+  register as soon as it sees the request. In the first cycle with
+  ``datapath_busy`` low it drives ``host_write`` for the column, with
+  ``host_bin`` and ``host_word``, and flips ``wt_ack``. ``host_write`` is
+  decoded from ``datapath_busy`` without a register, because the write must
+  land in the idle cycle itself.
+* Snapshot. At ``block_done``, if ``snap_req`` equals the synchronized
+  ``snap_ack``, the compute side loads ``snap_data`` and flips ``snap_req``.
+  Otherwise that block's snapshot is skipped. The ``hclk`` side copies
+  ``snap_data`` into its snapshot registers and flips ``snap_ack``.
+
+The flag handshake is the same in both domains. We describe it for
+``hresetn``. The compute side does the same after ``rst_n`` with the roles
+swapped.
+
+1. While ``hresetn_q`` is low the ``hclk`` side sets its flag request, and it
+   raises ``h_flag`` in a cycle in which the synchronized ``c_seen_h`` is
+   low. It neither sends nor serves anything from the start of the reset.
+2. One cycle after ``h_flag`` is up, ``cfg_req``, ``wt_req`` and ``snap_ack``
+   are forced to 0. Until then they keep their values, so the compute side
+   sees the flag no later than the toggles change.
+3. The compute side sees ``h_flag``. It drops a captured weight request and a
+   configuration request that it has not served, forces ``cfg_ack``,
+   ``wt_ack`` and ``snap_req`` to 0 and, with all three at 0, raises
+   ``c_seen_h``.
+4. Once ``hresetn_q`` is high and the synchronized ``c_seen_h`` is high, the
+   ``hclk`` side lowers ``h_flag``.
+5. The compute side sees ``h_flag`` low, lowers ``c_seen_h`` and serves
+   requests again.
+6. The ``hclk`` side sends the automatic apply that its reset queued, unless
+   it sees ``c_flag``.
+
+The hold-at-zero rule is:
+
+* a domain forces its toggles to 0 while its own flag is up or it sees the far
+  flag;
+* a domain sends no request and serves none while its reset is asserted,
+  while its flag handshake is unfinished, and while it sees the far flag.
+
+A domain's acknowledgement rises only after its toggles are 0, and the
+synchronizers keep the order of changes made on different edges. When a
+domain sees the far acknowledgement it therefore already sees the far toggles
+at 0, and any 1 that it sees later belongs to a new request. After a
+``rst_n`` pulse of one cycle with every toggle at 1, for example, the
+configuration copy and the weight write are not repeated.
+
+A flag is raised only while the far acknowledgement reads low. A second reset
+that comes before the far side has lowered its acknowledgement of the first
+therefore waits for it, and a stale acknowledgement can never end the new
+handshake. In that window the domain's toggles keep their values, so a
+request that the far side already sees can still be served. When both
+domains are reset together, each acknowledges the other after its own reset
+ends, and the two handshakes complete independently.
+
+The synchronizers of the far flag and of the far acknowledgement have no
+reset, because a domain must see the far acknowledgement as it is during its
+own reset. At power-up both resets must be held low together for at least
+eight ``hclk`` cycles, so that every flag and toggle is known when the resets
+end.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
 A ``rst_n`` pulse alone:
 
 * clears the datapath (accumulators, loop state, counters, the pending

@@ -79,7 +79,6 @@ module meq #(
   logic         slot_last;
   logic [7:0]   slot_index;
   logic [95:0]  slot_data;
-  logic         readout_start;
   logic         datapath_busy;
   logic [31:0]  blocks_read;
   logic [15:0]  bins_dropped;
@@ -100,7 +99,6 @@ module meq #(
     .slot_last      (slot_last),
     .slot_index     (slot_index),
     .slot_data      (slot_data),
-    .readout_start  (readout_start),
     .datapath_busy  (datapath_busy),
     .blocks_read    (blocks_read),
     .bins_dropped   (bins_dropped),
@@ -172,7 +170,6 @@ module meq #(
   end
 
   // SLICER
-  logic         energy_valid;
   logic [31:0]  energy;
 
   meq_slicer u_slicer (
@@ -191,7 +188,6 @@ module meq #(
     .sym_valid    (sym_valid),
     .sym_sob      (sym_sob),
     .sym_data     (sym_data),
-    .energy_valid (energy_valid),
     .energy       (energy)
   );
 
@@ -290,9 +286,9 @@ module meq #(
   );
 
   // PHASE LOOP BOUND
-  // The new start phase of every antenna is loaded within 36 cycles of the
-  // last bin of a block entering the derotator.
-  loop_bound : assert property (@(posedge clk) disable iff (!rst_n_q)
-    (slot_valid && slot_last) |-> ##[1:36] phase_load[3]);
+  // Antenna 3's new start phase is loaded 31 cycles after the last bin of a
+  // block enters the derotator, inside the bound of 36.
+  loop_bound : assert property (@(posedge clk) disable iff (!rst_n || !rst_n_q)
+    $past(slot_valid && slot_last, 31) |-> phase_load[3]);
 
 endmodule

@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases came later from a reading
+of the plan. Each row gives the failing case as it was shown, its severity,
+the fix now in the specification, and the test or run that covers it. Runs
+named ``test=...`` are runs of the testbench ``tb/meq_tb.sv``; assertions are
+live in every run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With staggered combiner reads but one shared re-read and write-back
+       phase, weight macros 1 and 2 get two accesses in one cycle.
+     - high
+     - Re-read and write-back are staggered by lane as well, and each lane
+       delays the errors by its own index, so macro l uses three distinct
+       slot phases.
+     - assertion in ``meq_lane`` (one access per macro per cycle), every run
+   * - R2
+     - Adding the detector output with positive gains drives the phase away.
+     - medium
+     - The loop subtracts: Phi <- Phi - (D << (32 - kp)) - I.
+     - ``test=phase``: an offset on each antenna in turn, error energy
+       falling block by block
+   * - R3
+     - One clock gate per lane closed for the gap freezes bin 255 in flight.
+     - medium
+     - Each stage's gate follows that stage's own delayed slot valid.
+     - ``test=workload`` latency and loop checks with gating active; the
+       mutants on the enables
+   * - R4
+     - A full-scale sample rotated by 45 degrees overflows 12 bits.
+     - medium
+     - x' is rounded to 13 bits, and the 27-bit sums stay exact.
+     - ``test=numerics``: full-scale corner samples near odd multiples of
+       45 degrees
+   * - R5
+     - The error taken from the rounded, saturated symbol is wrong in
+       saturation and at ties.
+     - medium
+     - e = sat10(rnd(d 2^12 - y, 12)) from the exact sum.
+     - ``test=numerics``: slicer ties and saturation against the model
+   * - R6
+     - A host weight write between a bin's re-read and its write-back is
+       acknowledged and then lost.
+     - high
+     - Host writes are served only in idle cycles of the datapath.
+     - ``test=host``: weight writes while adapting, read back through the
+       next block's symbols
+   * - R7
+     - Crossing data changes while the far side is about to sample it.
+     - high
+     - A holding copy per request until its acknowledge, ERROR on a second
+       request while busy, and busy bits in STATUS.
+     - ``test=host``: back-to-back applies and column writes; the crossing
+       check at sign-off
+   * - R8
+     - After one domain's reset alone the toggles disagree and a request is
+       replayed.
+     - high
+     - In-reset flags that lead the toggles, all toggles held at 0 while
+       either flag is seen, pending requests dropped and reported.
+     - ``test=reset_compute`` and ``test=reset_host``
+   * - R9
+     - Bank reuse by block parity lets short blocks overwrite a bank before
+       it is read.
+     - medium
+     - Starts closer than P are refused, which also keeps banks apart.
+     - ``test=framing``; buffer assertions
+   * - R10
+     - A gated register misses its synchronous reset.
+     - lesser
+     - Gate enables are forced on while the domain's reset is asserted.
+     - four-state simulation after reset
+   * - R11
+     - A multi-word status value tears between two reads.
+     - lesser
+     - The snapshot is latched by the read of its first word.
+     - ``test=host``: snapshot reads while blocks complete
+   * - R12
+     - Lane strips cannot hold the bit-slice columns.
+     - high
+     - Strips over the full core height, registers folded into rows of at
+       most 13 bits with bit 0 west.
+     - the slice-plan check in CI and the placement record in ``runs/``
+   * - R13
+     - L other than 4 does not fit the floorplan.
+     - medium
+     - Not needed: the block is built at L = 4. Only L = 4 elaborates, and
+       the counts at L = 3 and 6 were not taken.
+     - ``runs/`` records the count at L = 4
+   * - R14
+     - Zero wait states cannot give ERROR.
+     - medium
+     - OKAY with no wait state, ERROR in two cycles.
+     - AHB assertions in the testbench; ``test=host`` provokes each ERROR
+   * - R15
+     - A 256-entry quarter-wave table cannot hold 1.0.
+     - lesser
+     - Half-step sampling at an amplitude of 4,095.
+     - the model's table is computed from the formula and every symbol
+       depends on it; ``test=numerics`` sweeps the phase
+   * - R16
+     - A single-cut stack to the rails drops too much.
+     - lesser
+     - Multi-cut stacks and M9 straps at most 25 um apart over the lanes.
+     - the ir check at the first full sign-off run (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A compute reset of 2 cycles between two hclk edges replays the last
+       weight write, because hclk never sees it and its request toggle stays
+       at 1.
+     - high
+     - Each domain's in-reset flag stays set until the far side acknowledges
+       it, after clearing its own toggles.
+     - ``test=reset_compute``: one-cycle resets at several phases after a
+       completed write
+   * - S2
+     - An early start lets both banks read out at once.
+     - high
+     - A start is accepted only P or more cycles after the last accepted one.
+     - ``test=framing``: starts 16 and about 500 cycles early
+   * - S3
+     - After a compute reset the datapath runs on reset values while the
+       registers show the host's.
+     - medium
+     - Starts are refused until a configuration copy, which the hclk side
+       issues by itself after either reset.
+     - ``test=reset_compute`` and ``test=reset_host``
+   * - S4
+     - A configuration cannot complete before traffic starts.
+     - medium
+     - The copy is made in any idle cycle of the datapath, and configuration
+       and weight requests have separate pending bits.
+     - ``test=host``: configuration and weight writes with no traffic
+   * - S5
+     - A transfer in the first cycle after a reset is accepted and lost.
+     - medium
+     - Port capture registers take the reset from the pin, the logic behind
+       them the registered copy.
+     - ``test=reset_host`` (AHB write in the first cycle) and
+       ``test=reset_compute`` (start in the first cycle, refused and counted)
