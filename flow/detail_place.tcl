@@ -1,0 +1,17 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage scan_stitch
+
+# LEGALIZATION
+# The slice-plan flops are FIRM and stay on their sites.
+detailed_placement
+optimize_mirroring
+check_placement
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_stage detail_place

@@ -1,0 +1,11 @@
+set target_utilization 0.53
+set utilization_tolerance 0.02
+set max_utilization 0.62
+set aspect_ratio 2.0
+set macro_halo 1.08
+set macro_halo_y 1.08
+set signal_layers M2-M8
+set clock_layers M4-M7
+set top_signal_layer M7
+set scan_chains 16
+set slice_tolerance 1.0
