@@ -1,0 +1,109 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include tools/meq.mk
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/meq_func.sdc constraints/meq_shift.sdc
+STAMPS := build/stamps
+stamp = scripts/stamp.sh $@ $(1)
+
+.PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE
+
+all: lint place equiv sim sim-verilator
+
+FORCE:
+
+# SYNTHESIS
+$(STAMPS)/synth.sum: FORCE
+	@$(call stamp,$(RTL) constraints/meq_func.sdc $(SYNTH_FILES))
+
+build/synth/meq.v: $(STAMPS)/synth.sum
+	mkdir -p build/synth
+	$(call synthesize,build/synth,constraints/meq_func.sdc,$(RTL))
+
+synth: build/synth/meq.v
+
+# LAYOUT THROUGH PLACEMENT
+# Each stage reads the database of the one before it from build/layout.
+define layout_stage
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@$$(call stamp,$(2) flow/settings.tcl flow/$(1).tcl $(SDC) $(ROUTER_FILES))
+
+build/layout/$(1).odb: $(STAMPS)/$(1).sum
+	mkdir -p build/layout
+	$$(call route,flow/$(1).tcl,build/layout/$(1).log)
+endef
+
+$(eval $(call layout_stage,floorplan,build/synth/meq.v))
+$(eval $(call layout_stage,scan_swap,build/layout/floorplan.odb))
+$(eval $(call layout_stage,pdn,build/layout/scan_swap.odb))
+$(eval $(call layout_stage,slice_plan,build/layout/pdn.odb))
+$(eval $(call layout_stage,global_place,build/layout/slice_plan.odb))
+$(eval $(call layout_stage,scan_stitch,build/layout/global_place.odb))
+$(eval $(call layout_stage,detail_place,build/layout/scan_stitch.odb))
+$(eval $(call layout_stage,repair,build/layout/detail_place.odb))
+
+floorplan: build/layout/floorplan.odb
+place: build/layout/repair.odb
+
+build/layout/%.v: build/layout/%.odb scripts/write_netlist.tcl
+	MEQ_STAGE=$* $(call route,scripts/write_netlist.tcl,build/layout/$*.netlist.log)
+
+# EQUIVALENCE
+# The last netlist of the flow is proved against the RTL. Give
+# EQUIV_NETLIST=build/synth/meq.v to prove the synthesis netlist alone.
+EQUIV_NETLIST ?= build/layout/repair.v
+
+$(STAMPS)/equiv.sum: $(EQUIV_NETLIST) build/synth/meq.v FORCE
+	@$(call stamp,$(EQUIV_NETLIST) $(RTL) $(EQUIV_FILES))
+
+build/equiv/equivalent: $(STAMPS)/equiv.sum
+	$(call prove_equivalence,$(EQUIV_NETLIST),build/equiv,$(RTL))
+	touch $@
+
+equiv: build/equiv/equivalent
+
+# SIMULATION
+# Every run of the bench goes through the four-state simulator, and again
+# through Verilator, which the sign-off bench uses.
+TESTS := workload host framing numerics phase reset_compute reset_host
+BENCH := tb/meq_tb.f
+BENCH_FILES = $(BENCH) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv)
+
+$(STAMPS)/bench.sum: FORCE
+	@$(call stamp,$(RTL) $(BENCH_FILES) $(wildcard tests/cases/*))
+
+build/sim/%.passed: $(STAMPS)/bench.sum
+	mkdir -p build/sim
+	$(call simulate,$(BENCH),meq_tb,$*,build/sim/$*.log)
+	grep -q "BENCH PASS" build/sim/$*.log
+	touch $@
+
+sim: $(TESTS:%=build/sim/%.passed)
+
+build/verilator/meq_tb: $(STAMPS)/bench.sum
+	mkdir -p build/verilator
+	$(call verilate,$(BENCH),meq_tb,build/verilator)
+
+build/verilator/%.passed: build/verilator/meq_tb
+	build/verilator/meq_tb +test=$* > build/verilator/$*.log 2>&1
+	grep -q "BENCH PASS" build/verilator/$*.log
+	touch $@
+
+sim-verilator: $(TESTS:%=build/verilator/%.passed)
+
+# LINT
+lint:
+	$(call lint,$(RTL))
+
+# EARLY SIGN-OFF
+# Constraints and taps on the placed layout, with ideal clocks.
+early: build/layout/repair.def
+	signoff run signoff/meq.toml --early build/layout/repair.def --out build/signoff-early
+
+build/layout/repair.def: build/layout/repair.odb
+
+clean:
+	rm -rf build/*
