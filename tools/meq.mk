@@ -17,6 +17,10 @@ route = laypnr -exit -no_init -threads 4 -log $(2) $(1)
 # Arguments: file list, top, test name, log.
 simulate = poppy sim --threads 4 -f $(1) --top $(2) +test=$(3) > $(4) 2>&1
 
+# Arguments: file list, top. For the checks that run the simulator and read
+# its log.
+simulator_command = poppy sim --threads 4 -f $(1) --top $(2)
+
 # Verilator stands beside the simulator, because the sign-off bench runs there.
 # Arguments: file list, top, build folder.
 verilate = verilator --binary --timing -j 4 -f $(1) --top-module $(2) -Mdir $(3) -o $(2) > $(3)/build.log 2>&1
