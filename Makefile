@@ -9,7 +9,8 @@ SDC := constraints/meq_func.sdc constraints/meq_shift.sdc
 STAMPS := build/stamps
 stamp = scripts/stamp.sh $@ $(1)
 
-.PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE
+.PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE \
+  scan-sim xprop slvt clock-tree bench-figures own-checks
 
 all: lint place equiv sim sim-verilator
 
@@ -73,7 +74,7 @@ BENCH := tb/meq_tb.f
 BENCH_FILES = $(BENCH) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv)
 
 $(STAMPS)/bench.sum: FORCE
-	@$(call stamp,$(RTL) $(BENCH_FILES) $(wildcard tests/cases/*))
+	@$(call stamp,$(RTL) $(BENCH_FILES))
 
 build/sim/%.passed: $(STAMPS)/bench.sum
 	mkdir -p build/sim
@@ -104,6 +105,31 @@ early: build/layout/repair.def
 	signoff run signoff/meq.toml --early build/layout/repair.def --out build/signoff-early
 
 build/layout/repair.def: build/layout/repair.odb
+
+# OWN CHECKS
+# Targets that the sign-off command does not measure.
+SCAN_NETLIST ?= build/layout/repair.v
+SCAN_CHAINS ?= build/layout/scan_chains.tsv
+FINAL_DEF ?= build/layout/repair.def
+
+scan-sim: $(SCAN_NETLIST)
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  $(addprefix --model ,$(wildcard tb/models/fakeram*.sv)) $(addprefix --liberty ,$(CELL_LIBS)) \
+	  --work build/checks/scan -- $(call simulator_command,build/checks/scan/files.f,meq_scan_tb)
+
+xprop:
+	python3 scripts/xprop_sim.py --work build/checks/xprop -- $(call simulator_command,build/checks/xprop/files.f,meq_xprop_tb)
+
+slvt: $(FINAL_DEF)
+	python3 scripts/check_slvt.py $< --macro fakeram7_256x32 --macro fakeram_256x128
+
+clock-tree: build/layout/clock_tree.rpt
+	python3 scripts/check_clock_tree.py $<
+
+bench-figures: build/sim/workload.passed
+	python3 scripts/check_bench_figures.py build/sim/workload.log
+
+own-checks: scan-sim xprop slvt clock-tree bench-figures
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,6 @@
+{
+  "top": "meq",
+  "files": [
+    "tests/cases/xprop_sim/meq.sv"
+  ]
+}
