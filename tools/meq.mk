@@ -13,6 +13,10 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
 ROUTER_FILES := tools/meq.mk
 route = laypnr -exit -no_init -threads 4 -log $(2) $(1)
 
+# Arguments: stage logs. Scans them for the router's messages of unmatched
+# constraints, unconstrained endpoints and unconnected supplies.
+check_logs = tools/check_logs.sh $(1)
+
 # SIMULATION
 # Arguments: file list, top, test name, log.
 simulate = poppy sim --threads 4 -f $(1) --top $(2) +test=$(3) > $(4) 2>&1
