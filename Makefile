@@ -10,11 +10,16 @@ STAMPS := build/stamps
 stamp = scripts/stamp.sh $@ $(1)
 
 .PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE \
-  scan-sim xprop slvt clock-tree bench-figures own-checks
+  scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs ci \
+  route gds views pictures signoff-layout signoff-timing
 
 all: lint place equiv sim sim-verilator
 
 FORCE:
+
+# GENERATED RTL
+rtl/meq_sine_table.sv: scripts/gen_sine_table.py
+	python3 scripts/gen_sine_table.py $@
 
 # SYNTHESIS
 $(STAMPS)/synth.sum: FORCE
@@ -48,6 +53,52 @@ $(eval $(call layout_stage,repair,build/layout/detail_place.odb))
 
 floorplan: build/layout/floorplan.odb
 place: build/layout/repair.odb
+
+# CLOCK TREE, ROUTING AND ECO
+$(eval $(call layout_stage,cts,build/layout/repair.odb))
+$(eval $(call layout_stage,global_route,build/layout/cts.odb))
+$(eval $(call layout_stage,detail_route,build/layout/global_route.odb))
+$(eval $(call layout_stage,eco,build/layout/detail_route.odb))
+$(eval $(call layout_stage,final,build/layout/eco.odb))
+
+route: build/layout/final.odb
+
+build/layout/final.def build/layout/final.v build/layout/final.spef build/layout/clock_tree.rpt: \
+  build/layout/final.odb
+
+# HAND-OFF VIEWS
+# The GDS merge runs in KLayout's Python. Each timing view is written in a
+# session of its own, and the LEF with the slow one.
+PYTHON_EXE ?= python3
+
+build/layout/final.gds: build/layout/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py
+
+build/layout/meq_%.lib: build/layout/final.odb build/layout/final.spef flow/abstract.tcl
+	MEQ_CORNER=$* $(call route,flow/abstract.tcl,build/layout/abstract_$*.log)
+
+build/layout/meq.lef: build/layout/meq_ss.lib
+
+gds: build/layout/final.gds
+views: build/layout/final.gds build/layout/meq.lef build/layout/meq_ss.lib build/layout/meq_ff.lib \
+  build/layout/final.v build/layout/final.spef
+
+# PICTURES
+build/layout/global_route_congestion.png: build/layout/global_route.odb flow/congestion.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/congestion.tcl > build/layout/congestion.log 2>&1
+
+build/layout/final.png: build/layout/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen MEQ_STAGE=final openroad -exit -no_init flow/picture.tcl > build/layout/picture.log 2>&1
+
+pictures: build/layout/global_route_congestion.png build/layout/final.png
+
+# LAYOUT AND TIMING SIGN-OFF
+# The two halves of the layout's sign-off, run one at a time.
+signoff-layout: build/layout/final.gds
+	signoff run signoff/meq.toml --only placement,macros,grid,routing,antenna --out build/signoff-layout
+
+signoff-timing: build/layout/final.def
+	signoff run signoff/meq.toml --only slack,electrical,clocks,corners,parasitics --out build/signoff-timing
 
 build/layout/%.v: build/layout/%.odb scripts/write_netlist.tcl
 	MEQ_STAGE=$* $(call route,scripts/write_netlist.tcl,build/layout/$*.netlist.log)
@@ -98,6 +149,18 @@ sim-verilator: $(TESTS:%=build/verilator/%.passed)
 # LINT
 lint:
 	$(call lint,$(RTL))
+
+# FLOW CHECKS
+# The stage logs must show no constraint that matches nothing, no
+# unconstrained endpoint and no unconnected supply.
+STAGES := floorplan scan_swap pdn slice_plan global_place scan_stitch detail_place repair
+
+flow-logs: build/layout/repair.odb
+	$(call check_logs,$(STAGES:%=build/layout/%.log))
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
 
 # EARLY SIGN-OFF
 # Constraints and taps on the placed layout, with ideal clocks.

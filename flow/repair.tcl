@@ -78,4 +78,13 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+# CHECKS
+# Repair adds buffers after the grid was built, so their supplies are joined
+# here and both nets are checked again. Constraints are checked on the final
+# netlist of the stage.
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_setup -verbose
+
 write_stage repair

@@ -201,6 +201,25 @@ def check_pins(checker, design, settings):
     checker.report("pin sides", misses, f"{count} signal pins")
 
 
+def check_macro_placement(checker, design, sizes):
+    misses = []
+    core_x1, core_y1, core_x2, core_y2 = design["core"]
+    macros = macros_of(design)
+    boxes = []
+    for name, macro in sorted(macros.items()):
+        width, height = sizes[macro["master"]]
+        box = (macro["x"], macro["y"], macro["x"] + width, macro["y"] + height)
+        if macro["status"] != "FIXED":
+            misses.append(f"{name} is {macro['status']}, not FIXED")
+        if box[0] < core_x1 or box[1] < core_y1 or box[2] > core_x2 or box[3] > core_y2:
+            misses.append(f"{name} lies outside the core")
+        for other, other_box in boxes:
+            if box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]:
+                misses.append(f"{name} overlaps {other}")
+        boxes.append((name, box))
+    checker.report("macro placement", misses, f"{len(macros)} macros fixed inside the core, none overlapping")
+
+
 def check_orientation(checker, design):
     # Every macro has its pins on the west edge of its own view, and the
     # logic that it serves lies east of it.
@@ -329,6 +348,7 @@ def main():
     check_utilization(checker, design, sizes, settings)
     check_keepouts(checker, design, sizes, settings)
     check_pins(checker, design, settings)
+    check_macro_placement(checker, design, sizes)
     check_orientation(checker, design)
     check_chains(checker, design, settings)
     check_layers(checker, design, settings)

@@ -6,8 +6,9 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 44320 24160 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 740 BY 1 STEP 54 0 ;
 ROW ROW_74 asap7sc7p5t 2160 22140 N DO 740 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 5 ;
     - u_bin_buffer.u_macro fakeram7_256x32 + FIXED ( 2160 2160 ) N ;
+    - u_bin_buffer.u_other fakeram7_256x32 + PLACED ( 6000 2160 ) FN ;
     - u_in_q SDFHx1_ASAP7_75t_L + PLACED ( 11000 2160 ) N ;
     - g_lane\[0\].u_lane.sum_q\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + FIRM ( 20000 2430 ) FS ;
     - g_lane\[0\].u_lane.sum_q\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 23350 2430 ) FS ;
