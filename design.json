@@ -52,7 +52,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=host",
+      "+test=framing",
+      "+test=numerics",
+      "+test=phase",
+      "+test=reset_compute",
+      "+test=reset_host"
     ]
   },
   "spec": "doc/specification.rst",

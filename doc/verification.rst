@@ -1,0 +1,290 @@
+Verification
+============
+
+We verify ``meq`` with one self-checking testbench, ``tb/meq_tb.sv``, and a
+bit-exact reference model, ``tb/meq_model_pkg.sv``. Both were written from
+:doc:`specification` and :doc:`interface` alone, by someone other than the
+author of the RTL, and the bench sees the design only at its ports. The bench
+drives the bin port and the AHB-Lite slave, predicts every output cycle from
+the model, and compares ``sym_valid``, ``sym_sob`` and ``sym_data`` in every
+``clk`` cycle after the first reset. ``tb/meq_tb.f`` lists the files for
+simulation.
+
+A run is chosen with ``+test=NAME`` and takes ``+seed=N`` (default 1) and
+``+period_ns=T`` for ``clk``. It passes when its last line is ``BENCH PASS``.
+
+Testbench
+---------
+
+The bench has these parts:
+
+* ``clk`` takes its period from ``+period_ns``. ``hclk`` runs at 2.5 ns with a
+  start offset from the seed, so the two clocks drift through every phase at
+  the non-integer ratio. At power-up both resets are held low together for
+  ten ``hclk`` cycles and released in an order that the seed picks.
+* The bin port is driven from a schedule of port cycles. Stimulus comes from a
+  channel model of the line-of-sight link: the four streams pass through
+  H[a][c] = (-j)^(ac) / 2 scaled by 1.6, each antenna then gets its own phase,
+  a phase slope across the bins and a few LSB of noise, and the result is
+  rounded and saturated to 12 bits. The matching equalizer has
+  W[c][a] = 20,480 j^(ac), which puts the streams on the constellation levels.
+* The AHB-Lite master issues pipelined transfers and holds an address phase
+  through a wait state. ``ahb_hready`` is the slave's ``ahb_hreadyout``, as
+  from an interconnect with one slave, except that the bench can stall it for
+  one cycle to stand for another slave's wait state.
+* On the compute side the bench applies the framing rules of the
+  specification to what is at the port in each cycle. It keeps the accepted
+  blocks, the bins stored in each, the dropped bins and the refused starts.
+* At the read-out start of every accepted block the model computes the whole
+  block, and the bench files the expected symbols of bin k under port cycle
+  s + 1,076 + 4k. Every other cycle must show ``sym_valid``, ``sym_sob`` and
+  ``sym_data`` at zero.
+
+After a ``rst_n`` edge the outputs are not judged for two cycles, the time
+that the registered reset takes to reach them. Nothing is judged before the
+first reset.
+
+Reference model
+---------------
+
+The model is a class that holds the weight store, the loop state and the
+sine table, which it computes from the formula of the specification. Its
+``run_block`` takes the configuration in force and the stored bins of one
+block and, for every valid bin in slot order, derotates the four antennas,
+forms the four stream sums, slices them, forms the errors, adds the error
+energy and the detector terms and, with adaptation on, writes back the
+column updates. After the last slot it runs the loop filters and loads the
+next start phases. Every rounding and saturation point is the one named in
+the specification, and all sums are kept in 64-bit integers.
+
+The model can run block by block because a configuration is copied, and a
+host column written, only in an idle cycle of the datapath. The bench
+therefore has to know which block each host request lands in. For every APPLY or COMMIT it keeps the
+earliest and latest cycle in which the compute side can serve it, from the
+cycle in which the write completed, an arrival bound of 40 ``clk`` cycles
+(150 for the automatic apply after a reset) and the busy windows of the
+accepted blocks. The request is applied to the model before the first
+read-out that starts after the latest cycle. A read-out start or a reset that
+falls inside such a window fails the run as a fault of the test, so every run
+keeps its commands clear of block boundaries. A STATUS read that shows the
+pending bit clear ends the window early.
+
+Each column of the weight store is marked as written when a host write
+lands. A read-out that would use a column that the bench never wrote, or one
+that a compute reset may have left half adapted, fails the run. This keeps
+the runs valid in gate-level simulation, where the memories start random.
+
+The model gives one snapshot record per block end: the block count, the
+error energy, the four start phases, and the drop counters sampled 64 cycles
+before and after the block end. A status read latches SNAP_BLOCKS and reads
+the other four words back to back. The five words must match one record
+that can be visible at that time, with each counter inside its sampled
+range, so a torn read fails.
+
+Before the RTL existed we checked the model against the worked examples of
+the specification (both slicer examples, the table entries T[0] = 13,
+T[127] = 2,887, T[128] = 2,904 and T[255] = 4,095, and the full-scale sample
+at 45 degrees, which gives -2,896), and against a second implementation
+written separately in Python on three random blocks with adaptation and the
+loop on. The symbols, energies, detector sums, start phases and final weights
+agreed bit for bit. That script was a one-off check and is not kept.
+
+Test plan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Weights for all 256 bins, then five blocks back to back at full
+       pacing, 64-QAM (fields 2 and 3), adaptation and the phase loops on, phase
+       slopes and a slow phase drift on every antenna
+     - Every symbol cycle; a snapshot after each block and an exact one at
+       the end; the spacing of symbols within a block and the latency from a
+       start to its first symbol
+     - Throughput and latency, R3, activity for power
+   * - ``host``
+     - An apply and a column write with no traffic; all-ones and all-zeros to
+       every writable register; every ERROR case; IDLE, BUSY, unselected and
+       stalled transfers; then five short blocks with a new configuration and
+       a column write in each block and a refused start between blocks
+     - Apply and write complete within 60 ``hclk`` cycles when idle; unused
+       bits read 0; every ERROR takes two cycles and changes nothing; pending
+       bits; each block's symbols with the configuration and weights that
+       landed before it; snapshots read continuously while the counters move
+     - R6, R7, R11, R14, S4 and the ordering table of :doc:`interface`
+   * - ``framing``
+     - Stray bins before any start; a full block with two bins in the gap; a
+       100-bin block with two late bins; a start 16 cycles early; a 300-bin
+       block; a start 556 cycles early; a block at random pacing of 1 to 4
+       cycles; random ``bin_sob`` and data while ``bin_valid`` is low
+     - Symbols and idle slots of every block, six blocks read out, 561
+       dropped bins and 2 refused starts in the snapshot
+     - R9, S2 and the framing rules
+   * - ``numerics``
+     - 64 bins with weights of -2,048 on the diagonal (bins 0 to 31), the
+       same with a unit imaginary part (32 to 47) and random weights (48 to
+       63); inputs solved so that the derotated samples hit exact ties and
+       decision boundaries; four blocks that rotate QPSK, 16-QAM and both
+       64-QAM codes through the streams; two blocks of full-scale corner
+       samples with phase slopes that cross 45, 135, 225 and 315 degrees;
+       adaptation with m = 0 and then m = 31, and a last block that reads the
+       adapted weights. 655 of the 768 targets are reached exactly, the rest
+       by the nearest sample
+     - Every symbol; the largest derotated component reaches 2,896
+     - R4, R5, R15
+   * - ``phase``
+     - 64-bin blocks at 16-QAM with the loop on and adaptation off, and a
+       phase step of about 10 to 13 degrees on each antenna in turn
+     - Every symbol; each block's snapshot; the error energy rises at the
+       step and falls in each of the next two blocks
+     - R2
+   * - ``reset_compute``
+     - ``rst_n`` held low for 100 cycles during a read-out and incoming
+       bins, with a column write pending; a start in the first cycle after
+       ``rst_n`` rises; one-cycle ``rst_n`` pulses at four phases of ``hclk``
+       after a completed and adapted write; a one-cycle pulse with an apply
+       and a write pending
+     - STATUS during the reset (0x15) and after it; APPLY and COMMIT end in
+       ERROR while the compute domain is in reset; the first start refused
+       and its 16 bins counted; the dropped column not written; adapted
+       values not replaced by a replayed write; both dropped bits set and
+       cleared by writing 1
+     - R8, S1, S3, S5
+   * - ``reset_host``
+     - ``hresetn`` held low for about ten cycles during a read-out with a column
+       write pending, a write while ``hresetn`` is low, a write in the first
+       ``hclk`` cycle after it rises, an APPLY and a COMMIT right after
+     - The write during reset is ignored and the first-cycle write is
+       served; registers read their reset values; the snapshot reads zero;
+       no dropped bit; the APPLY ends in ERROR and the COMMIT is queued and
+       lands; the datapath finishes its block on the old configuration and
+       takes the reset values from the next block; the pending column is not
+       written
+     - R8, S3, S5
+
+Assertions on the AHB-Lite slave are live in every run: ``ahb_hreadyout``
+is high and ``ahb_hresp`` low while ``hresetn`` is low, ``ahb_hreadyout``
+is low only with ``ahb_hresp`` high and only in a data phase, and a low
+``ahb_hreadyout`` is followed by a cycle with both high.
+
+Results
+-------
+
+Every run passes on the RTL in Verilator (``--binary --timing``) and in the
+four-state simulator, with seeds 1 and 2 in both and seeds 1 to 7 in
+Verilator. The times are wall-clock seconds for seed 1, without the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk`` cycles
+     - Symbols checked
+     - Verilator (s)
+     - Four-state (s)
+   * - ``workload``
+     - 39,546
+     - 1,280
+     - 0.43
+     - 0.9
+   * - ``host``
+     - 13,959
+     - 240
+     - 0.17
+     - 1.1
+   * - ``framing``
+     - 36,972
+     - 1,265
+     - 0.42
+     - 1.5
+   * - ``numerics``
+     - 18,531
+     - 576
+     - 0.25
+     - 1.2
+   * - ``phase``
+     - 22,195
+     - 832
+     - 0.26
+     - 1.1
+   * - ``reset_compute``
+     - 25,890
+     - 160
+     - 0.28
+     - 1.3
+   * - ``reset_host``
+     - 11,502
+     - 88
+     - 0.15
+     - 0.8
+
+The workload run measures the figures from the DUT's outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specified
+     - Measured
+   * - ``bin_cycles``, cycles between symbols of one block
+     - 4
+     - 4
+   * - ``latency_cycles``, start at the port to its first symbol
+     - 1,076
+     - 1,076
+
+Most of the workload's cycles go to writing the 1,024 weight columns through
+the AHB port, which the bench must do before it can rely on any weight.
+
+The sign-off coverage check over the seven runs gives 100 % of lines and
+99.8 % of branches. The sign-off mutant check was tried over the seven runs
+and stopped before its first mutant. On the netlist that the check builds
+from the RTL, five runs fail in Verilator from the first symbol, because
+streams 1 to 3 of ``sym_data`` read zero, while ``numerics`` and ``phase``
+pass. The same netlist passes ``workload``, ``framing`` and ``reset_host`` in
+the four-state simulator, and the RTL passes every run in both, so the
+failure comes from how Verilator schedules the gated clocks of that netlist.
+It is open, and the mutant figures are not known yet.
+
+The sign-off gate-level check was run on the synthesized netlist of the
+current RTL, and every run passes from three random start states and from
+all ones. The routed netlist present at the time predates the APPLY and
+COMMIT registers and was not judged.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the bench takes the following
+reading:
+
+* A refused start counts one refused start and its own bin as one dropped
+  bin, like every bin after it until the next accepted start.
+* Bins at the port while ``rst_n`` is low are not counted, because the port
+  registers are held in reset.
+* The derotator phase of bin k uses the slot index k, whether or not the
+  earlier bins were present.
+* SNAP_BLOCKS in a snapshot counts the block that has just ended, and
+  SNAP_PHASE01 holds antenna 0 in bits [15:0].
+* ``sym_sob`` is low in every cycle in which ``sym_valid`` is low.
+* The automatic apply after a reset copies the registers as they are when it
+  is sent. The bench writes no configuration register in that window.
+* After ``rst_n`` alone the host side keeps showing the last snapshot until
+  the next block end.
+
+What is not checked
+-------------------
+
+* The saturation of the two drop counters at 65,535, which would take more
+  than 65,000 dropped bins.
+* A second reset that arrives within a few cycles of the end of an earlier
+  flag handshake, and resets of both domains at once after power-up.
+* Snapshots skipped because the previous hand-over had not finished, which
+  needs block ends closer than any accepted starts can give.
+* The wrap of SNAP_BLOCKS and of the loop state modulo 2^48 over long runs.
+* Scan shift, which has its own simulation.
