@@ -10,7 +10,7 @@ STAMPS := build/stamps
 stamp = scripts/stamp.sh $@ $(1)
 
 .PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE \
-  scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs ci \
+  scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci \
   route gds views pictures signoff-layout signoff-timing
 
 all: lint place equiv sim sim-verilator
@@ -154,9 +154,13 @@ lint:
 # The stage logs must show no constraint that matches nothing, no
 # unconstrained endpoint and no unconnected supply.
 STAGES := floorplan scan_swap pdn slice_plan global_place scan_stitch detail_place repair
+ROUTE_STAGES := cts global_route detail_route eco final
 
 flow-logs: build/layout/repair.odb
 	$(call check_logs,$(STAGES:%=build/layout/%.log))
+
+route-logs: build/layout/final.odb
+	$(call check_logs,$(ROUTE_STAGES:%=build/layout/%.log))
 
 # CONTINUOUS INTEGRATION
 ci:

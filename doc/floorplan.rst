@@ -218,6 +218,109 @@ placement and held there as FIRM.
      - 117
      - 3
 
+Clock tree
+----------
+
+``clk`` enters at the middle of the north edge and ``hclk`` over the host
+region. Each clock gets its own tree of LVT buffers (BUFx4, BUFx8 and BUFx12,
+with BUFx12 at the root) and no inverters. The ``hclk`` tree stays in the host
+region, where its sinks are.
+
+* Clock wires are estimated with the resistance of M5 (19 ohm/um) rather than
+  the platform's 51 ohm/um, because clock nets route on M4 to M7.
+* Skew is bounded at 30 ps and the slew at register clock pins at 60 ps, both
+  at the slow corner. The sign-off limit of 60 ps on clock slew applies at the
+  typical corner, which is faster.
+* The tree builder balances every gated branch against the free ones. A clock
+  gate is therefore clocked over 100 ps ahead of its registers, and its
+  enable path has that much less time.
+* The clock pins of the ten SRAM macros are taken off the net before the tree
+  is built. Left on, they would get a tree of their own, clocked well ahead of
+  the registers they exchange data with.
+* Afterwards each macro gets a BUFx12 beside its pin. The macro clock pin is
+  a heavy load, so this buffer takes about twice the delay of a leaf buffer.
+  It is fed from the net of the nearest ungated leaf buffer or from the net
+  one level above, whichever brings the macro closer to the mean arrival at
+  the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Levels
+     - Latency (ps)
+     - Skew (ps)
+   * - ``clk``
+     - 7,735
+     - 370 and 10 at the macros
+     - 6 to 7
+     - 248 to 266
+     - 18.2
+   * - ``hclk``
+     - 800
+     - 118
+     - 4 to 5
+     - 171 to 188
+     - 17.2
+
+Latency and skew are the tree builder's own figures at the slow corner,
+before the macros are joined and before routing.
+
+Once the tree stands, the constraints are read again so that the port budgets
+count from the mean clock arrival at the registers. From here on every stage
+times both modes, each at the slow and the fast corner, with the single SRAM
+view in both corners. Setup is repaired at the slow corner and hold at both.
+
+* In scan shift both clock pins are pulsed together, and the ``hclk`` tree is
+  about 80 ps shorter than the ``clk`` tree. Hold from ``hclk`` registers into
+  ``clk`` registers is therefore repaired in the shift mode, although the
+  functional mode leaves these crossings without a hold check.
+* Every switching port meets a buffer alone. The buffers are added before the
+  tree. ``scan_en`` is held constant in both modes and keeps the buffer tree
+  that it gets at timing repair.
+
+Routing
+-------
+
+Global routing takes 25% of the capacity off every signal layer. The stage
+stops on overflow, so detailed routing only starts on a route that fits. Edges
+that exceed the reduced capacity but still have free tracks are accepted. The
+congestion picture is drawn from the global route DEF, which the viewer routes
+again with the same layers and adjustment.
+
+* Timing is repaired on the global routes within an incremental route, in
+  the same modes and corners as after the tree, with a hold margin of 2 ps.
+* After every repair the SLVT cells beyond 28% of the cells go back to their
+  LVT twins, those with the most setup slack first.
+* The kit has no antenna rules, so ``check_antennas`` must find nothing after
+  global and detailed routing. The stages stop otherwise.
+* Detailed routing runs on 8 threads. Each routed database is written before
+  parasitic extraction, which drops the router's patches.
+* The ECO stage repairs the routed database on extracted parasitics, aiming at
+  10 ps of setup and 5 ps of hold slack. Every round routes the touched nets
+  again and is undone if it loses.
+
+Final views
+-----------
+
+The rows are filled with ``FILLER`` and ``FILLERxp5`` cells of both flavors,
+since SLVT rows take only SLVT fillers. The final stage then writes the DEF
+for sign-off, the netlist without taps and fillers, and the SPEF.
+
+* The GDS is merged in KLayout with the platform's layer map. Each standard
+  cell keeps its layout from the kit as an instance. The SRAM macros have no
+  layout in the platform and stay empty cells.
+* The LEF files are named to the merge in full, because the platform's
+  technology file counts its LEF path from the DEF's folder and the vias would
+  otherwise be lost.
+* The abstract LEF and one Liberty model per corner (SS and FF) are written,
+  each corner in a session of its own. With both corners loaded, the fast
+  model would take the slow clock-to-output. The models are timed from a copy
+  of the constraints without ``set_driving_cell``, which would otherwise count
+  into every arc.
+
 Check
 -----
 

@@ -114,3 +114,104 @@ proc write_stage {name} {
   write_db $::layout_dir/$name.odb
   write_def $::layout_dir/$name.def
 }
+
+# CLOCK TREE
+# Hold is repaired from here on at both corners, so the fast libraries join
+# the slow ones. The SRAM macros have one view, which serves both.
+set fast_liberty_files {}
+foreach file $liberty_files {
+  lappend fast_liberty_files [string map {_SS_ _FF_} $file]
+}
+set clock_wire_layer M5          ;# 19 ohm/um against the platform's 51
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_tree_hold_margin 5      ;# ps, for the change from estimates to routes
+
+# Both modes are timed from here on, so that hold is repaired on the shift
+# paths too. Each mode has a slow and a fast scene.
+set shift_sdc_file constraints/meq_shift.sdc
+set scenes {func_ss func_ff shift_ss shift_ff}
+
+proc read_constraints {} {
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+}
+
+proc read_stage_corners {name} {
+  foreach file [lsort -unique [concat $::liberty_files $::fast_liberty_files]] {
+    read_liberty $file
+  }
+  read_db $::layout_dir/$name.odb
+  read_constraints
+  foreach mode {func shift} {
+    define_scene ${mode}_ss -mode $mode -liberty $::liberty_files
+    define_scene ${mode}_ff -mode $mode -liberty $::fast_liberty_files
+  }
+  source $::rc_script
+  set_dont_use $::dont_use_cells
+  set_thread_count $::thread_count
+}
+
+proc report_corners {} {
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  foreach scene $::scenes {
+    puts "scene $scene"
+    report_check_types -max_delay -min_delay -corner $scene
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# SLVT cells beyond the cap go back to their LVT twins, those with the most
+# setup slack first.
+proc hold_slvt_cap {} {
+  set slvt {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]
+        || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    incr count
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      lappend slvt $inst
+    }
+  }
+  set excess [expr {[llength $slvt] - int(floor($::slvt_cap * $count))}]
+  if {$excess > 0} {
+    set ranked {}
+    foreach inst $slvt {
+      set worst 1e9
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        set worst [expr {min($worst, [get_property $pin slack_max])}]
+      }
+      lappend ranked [list $inst $worst]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$excess - 1}]] {
+      set inst [lindex $entry 0]
+      regsub {_SL$} [[$inst getMaster] getName] {_L} twin
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+    }
+    set slvt [lrange $slvt 0 end-$excess]
+  }
+  puts [format "SLVT: %d of %d cells, %.1f%%" [llength $slvt] $count \
+    [expr {100.0 * [llength $slvt] / $count}]]
+}
+
+# GLOBAL AND DETAILED ROUTE
+set route_hold_margin 2           ;# ps
+set route_thread_count 8
+
+# ECO
+set extraction_rules $platform_dir/rcx_patterns.rules
+set eco_setup_margin 10          ;# ps
+set eco_hold_margin 5
+
+# FINAL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -135,7 +135,7 @@ def check_utilization(checker, design, sizes, settings):
         width, height = sizes[component["master"]]
         if component["master"].startswith("fakeram"):
             macro_area += width * height
-        elif not component["master"].startswith("TAPCELL"):
+        elif not component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
             cell_area += width * height
     utilization = (cell_area + macro_area) / core_area
     target = float(settings["target_utilization"])

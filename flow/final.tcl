@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set clock_tree_built 1
+read_stage_corners eco
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# VIEWS
+# Sign-off reads the DEF. Both are written before extraction, which drops
+# the router's patches.
+write_stage final
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $layout_dir/final.v
+
+# PARASITICS
+set_extraction_rules_file $extraction_rules
+extract_parasitics
+write_spef $layout_dir/final.spef
+
+# REPORTS
+extract_parasitics -for_timing
+report_corners
+report_clock_skew
+report_clock_latency
+report_design_area
+
+# CLOCK TREE RECORD
+# Latencies at the slow corner without derates, for the tree check.
+unset_timing_derate
+sta::redirect_file_begin $layout_dir/clock_tree.rpt
+report_clock_latency -corner func_ss
+sta::redirect_file_end
