@@ -79,25 +79,45 @@ proc output_net {inst pin} {
   return $net
 }
 
+# Removes a net that drives nothing, with its driver, and goes on up the
+# driver's input while that net is left without a load.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      lappend drivers $iterm
+    }
+    if {[llength $drivers] != 1} {
+      return
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 set latch_master [$db findMaster $lockup_cell]
 set records {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $chains $chain]
 
-  # The RTL ties scan_out low, so the tie comes off the port first.
+  # The RTL ties scan_out low, so the tie and its port buffer come off the
+  # port first. A net left behind would keep the port's name and give the
+  # port a second driver.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$out_port getNet]
   $out_port disconnect
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    set drivers [$tie_net getITerms]
-    if {[llength $drivers] == 1} {
-      set tie [[lindex $drivers 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tie_net
-      }
-    }
-  }
+  remove_unloaded $tie_net
 
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set net [$in_port getNet]

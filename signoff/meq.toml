@@ -22,6 +22,50 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces the flip-flops with scan flip-flops and stitches the chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from hclk flip-flops to clk flip-flops"
+
+# PORTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only bit 1 of HTRANS is read"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.cfg_req", "u_host.wt_req", "u_host.snap_ack", "u_host.u_handshake.flag", "u_host.u_handshake.seen",
+        "u_link.cfg_ack", "u_link.wt_ack", "u_link.snap_req", "u_link.u_handshake.flag", "u_link.u_handshake.seen"]
+gated_by = ["rst_n_q", "hresetn_q"]
+reason = "request and acknowledge toggles and the in-reset flags, each through a two-flop synchronizer of its receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.cfg_hold"]
+to = ["u_link.cfg"]
+reason = "the holding copy stays unchanged until the acknowledge, and the compute side loads it only when the synchronized request toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.wt_hold"]
+to = ["u_link.weight"]
+reason = "the holding copy stays unchanged until the acknowledge, and the compute side captures it only when the synchronized request toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.snap_data"]
+to = ["u_host.snapshot"]
+reason = "the snapshot stays unchanged until its acknowledge, and the host side loads it only when the synchronized request toggle differs from its acknowledge"
+
 # PLANTED FAULTS
 # Each patch must make some bench run fail.
 [[fault]]
