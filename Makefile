@@ -71,7 +71,7 @@ build/layout/final.def build/layout/final.v build/layout/final.spef build/layout
 # session of its own, and the LEF with the slow one.
 PYTHON_EXE ?= python3
 
-build/layout/final.gds: build/layout/final.def flow/gds.py
+build/layout/final.gds: build/layout/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py
 
 build/layout/meq_%.lib: build/layout/final.odb build/layout/final.spef flow/abstract.tcl
@@ -87,7 +87,7 @@ views: build/layout/final.gds build/layout/meq.lef build/layout/meq_ss.lib build
 build/layout/global_route_congestion.png: build/layout/global_route.odb flow/congestion.tcl
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/congestion.tcl > build/layout/congestion.log 2>&1
 
-build/layout/final.png: build/layout/final.def flow/picture.tcl
+build/layout/final.png: build/layout/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen MEQ_STAGE=final openroad -exit -no_init flow/picture.tcl > build/layout/picture.log 2>&1
 
 pictures: build/layout/global_route_congestion.png build/layout/final.png

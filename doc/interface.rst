@@ -340,8 +340,9 @@ Ordering
        ``hresetn`` comes within a few cycles of the end of an earlier flag
        handshake, a request that the compute side already sees can still be
        served (see :doc:`specification`, Crossing handshakes).
-   * - Start of block during or after a compute reset
+   * - Start of block after a compute reset
      - Refused and counted until the automatic configuration copy is done.
+       While ``rst_n`` is low the port takes nothing and counts nothing.
    * - A second start within P - 1 cycles
      - Refused and counted, with all its bins.
 

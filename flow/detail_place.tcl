@@ -14,4 +14,8 @@ report_worst_slack -max
 report_tns
 report_design_area
 
+# CONSTRAINTS
+# The chains are stitched by now, so every scan input is an endpoint.
+check_setup -verbose
+
 write_stage detail_place

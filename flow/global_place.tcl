@@ -13,7 +13,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
-check_setup -verbose
 
 # CONGESTION
 global_route -allow_congestion -congestion_report_file $layout_dir/global_place_congestion.rpt
