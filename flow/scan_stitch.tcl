@@ -56,15 +56,32 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # SYNCHRONIZERS
-# A chain must not end on the first stage of a synchronizer, so such a flop
-# trades places with the one before it.
+# The first stage of a synchronizer must feed its second stage and nothing
+# else in the functional mode. A chain therefore neither ends on one nor
+# leaves one for the lockup latch at its change of domain. Such a flop trades
+# places with the one before it.
+proc move_first_stage {order position} {
+  set name [string map {\\ {}} [[lindex $order $position 0] getName]]
+  if {$position > 0 && [regexp $::sync_first_stage $name]} {
+    set before [expr {$position - 1}]
+    set order [lreplace $order $before $position [lindex $order $position] [lindex $order $before]]
+  }
+  return $order
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $chains $chain]
-  set name [string map {\\ {}} [[lindex $order end 0] getName]]
-  if {[regexp $sync_first_stage $name]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
-    lset chains $chain $order
+  set last_fabric -1
+  for {set position 0} {$position < [llength $order]} {incr position} {
+    if {[lindex $order $position 3] eq "hclk"} {
+      set last_fabric $position
+    }
   }
+  if {$last_fabric >= 0 && $last_fabric < [llength $order] - 1} {
+    set order [move_first_stage $order $last_fabric]
+  }
+  set order [move_first_stage $order [expr {[llength $order] - 1}]]
+  lset chains $chain $order
 }
 
 # STITCH
