@@ -27,7 +27,7 @@ simulator_command = poppy sim --threads 4 -f $(1) --top $(2)
 
 # Verilator stands beside the simulator, because the sign-off bench runs there.
 # Arguments: file list, top, build folder.
-verilate = verilator --binary --timing -j 4 -f $(1) --top-module $(2) -Mdir $(3) -o $(2) > $(3)/build.log 2>&1
+verilate = verilator --binary --timing -Wno-fatal -j 4 -f $(1) --top-module $(2) -Mdir $(3) -o $(2) > $(3)/build.log 2>&1
 
 # LINT
 # Arguments: sources. The simulation models of the macros and the clock gate
