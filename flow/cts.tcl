@@ -9,6 +9,25 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Every switching port must meet a buffer alone. scan_en is held constant in
 # both modes and keeps its tree from the repair.
 buffer_ports -inputs -outputs
+
+# buffer_ports can leave a port bare (seen on a scan input whose only load
+# was a scan flop), so every signal port is checked and buffered here.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getName] in {clk hclk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    puts "port buffer added on [$bterm getName]"
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 

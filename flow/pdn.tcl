@@ -29,10 +29,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRID
 # The M9 pitch is below the buffer macro's width, so the core straps cross
-# every macro with both nets and stack straight down to its M4 pins.
+# every macro with both nets and stack straight down to its M4 pins. The
+# stacks are kept to a few columns, because a stack as wide as the M9 strap
+# leaves M7 pads wider than the M7 width rule allows.
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo_y]
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $m8_m9_cut_pitch
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $m8_m9_cut_pitch -max_columns $stack_columns
 
 pdngen -failed_via_report $layout_dir/pdn_failed_vias.rpt
 

@@ -116,6 +116,7 @@ proc write_stage {name} {
 }
 
 # CLOCK TREE
+set port_buffer BUFx2_ASAP7_75t_L       ;# for ports that buffer_ports leaves bare
 # Hold is repaired from here on at both corners, so the fast libraries join
 # the slow ones. The SRAM macros have one view, which serves both.
 set fast_liberty_files {}

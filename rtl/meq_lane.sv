@@ -411,7 +411,13 @@ module meq_lane #(
       if (rounded_stream == 2'd0) begin
         updated_column <= {stored_column[127:32], new_weight_q, new_weight_i};
       end else begin
-        updated_column[32*rounded_stream +: 32] <= {new_weight_q, new_weight_i};
+        // Constant part-selects, because a variable one is read into a
+        // shift by a negative amount that Verilator mis-evaluates.
+        for (int stream = 1; stream < 4; stream++) begin
+          if (rounded_stream == 2'(stream)) begin
+            updated_column[32*stream +: 32] <= {new_weight_q, new_weight_i};
+          end
+        end
       end
     end
   end
