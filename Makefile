@@ -10,7 +10,7 @@ STAMPS := build/stamps
 stamp = scripts/stamp.sh $@ $(1)
 
 .PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE \
-  scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci \
+  scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci signoff \
   route gds views pictures signoff-layout signoff-timing
 
 all: lint place equiv sim sim-verilator
@@ -161,6 +161,14 @@ flow-logs: build/layout/repair.odb
 
 route-logs: build/layout/final.odb
 	$(call check_logs,$(ROUTE_STAGES:%=build/layout/%.log))
+
+# WHOLE SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks on the final layout.
+signoff: views pictures route-logs
+	signoff run signoff/meq.toml
+	$(MAKE) own-checks SCAN_NETLIST=build/layout/final.v FINAL_DEF=build/layout/final.def
+	python3 scripts/check_floorplan.py --def build/layout/final.def
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -124,7 +124,7 @@ Ports
      - 32
      - hclk
      - north
-     - read data, in the data phase
+     - read data in the data phase of a read, zero in every other cycle
    * - ``ahb_hreadyout``
      - out
      - 1

@@ -59,12 +59,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # The first stage of a synchronizer must feed its second stage and nothing
 # else in the functional mode. A chain therefore neither ends on one nor
 # leaves one for the lockup latch at its change of domain. Such a flop trades
-# places with the one before it.
+# places with the nearest flop before it that is not a first stage.
+proc first_stage {flop} {
+  return [regexp $::sync_first_stage [string map {\\ {}} [[lindex $flop 0] getName]]]
+}
+
 proc move_first_stage {order position} {
-  set name [string map {\\ {}} [[lindex $order $position 0] getName]]
-  if {$position > 0 && [regexp $::sync_first_stage $name]} {
-    set before [expr {$position - 1}]
-    set order [lreplace $order $before $position [lindex $order $position] [lindex $order $before]]
+  if {![first_stage [lindex $order $position]]} {
+    return $order
+  }
+  for {set other [expr {$position - 1}]} {$other >= 0} {incr other -1} {
+    if {![first_stage [lindex $order $other]]} {
+      set flop [lindex $order $position]
+      lset order $position [lindex $order $other]
+      lset order $other $flop
+      return $order
+    }
   }
   return $order
 }

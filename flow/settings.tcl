@@ -36,9 +36,10 @@ set target_utilization 0.53
 set utilization_tolerance 0.02
 set max_utilization 0.62         ;# after scan, buffering and repair
 set aspect_ratio 2.0
-# Empty until RTL freeze, when the derived outline is typed in here.
-set core_width {}
-set core_height {}
+# Fixed at RTL freeze from the outline that the measured area gave: 53.0%
+# of cells and macros over the core, aspect 2.0.
+set core_width 240.624
+set core_height 120.420
 set core_margin 2.16             ;# 8 rows, 45 M4 tracks
 set macro_grid 0.432             ;# common multiple of the site and M4/M5 pitches
 set macro_halo 1.08

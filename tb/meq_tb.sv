@@ -612,6 +612,11 @@ module meq_tb;
     hcycle++;
     ready = (ahb_hready === 1'b1);
 
+    // read data is zero outside the data phase of a read
+    if (hresetn === 1'b1 && !(data_active && !bus_table[data_id].write) && ahb_hrdata !== 32'h0) begin
+      fail($sformatf("ahb_hrdata %h outside the data phase of a read", ahb_hrdata));
+    end
+
     if (hresetn !== 1'b1) begin
       if (data_active) begin
         bus_finish(data_id, 1'b0);
