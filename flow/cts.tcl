@@ -28,6 +28,21 @@ foreach bterm [$block getBTerms] {
     insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
   }
 }
+
+# Later repairs remove buffers that a path can do without, which left a scan
+# input bare after routing. Port buffers are therefore kept from here on.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getName] in {clk hclk}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
