@@ -170,7 +170,7 @@ proc report_corners {} {
 }
 
 # SLVT cells beyond the cap go back to their LVT twins, those with the most
-# setup slack first.
+# setup slack first. The port buffers are kept as they are.
 proc hold_slvt_cap {} {
   set slvt {}
   set count 0
@@ -189,6 +189,9 @@ proc hold_slvt_cap {} {
   if {$excess > 0} {
     set ranked {}
     foreach inst $slvt {
+      if {[$inst isDoNotTouch]} {
+        continue
+      }
       set worst 1e9
       foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
         set worst [expr {min($worst, [get_property $pin slack_max])}]
