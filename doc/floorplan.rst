@@ -21,24 +21,25 @@ straight after the floorplan.
 
    * - Quantity
      - Value
-   * - Cells (8,528 flops as SDFH)
-     - 7,594 um2
+   * - Cells (8,616 flops as SDFH)
+     - 7,620 um2
    * - Macros (6 x 8.36 x 42 and 4 x 16.72 x 84)
      - 7,725 um2
    * - Core area at 53%
-     - 28,904 um2
+     - 28,976 um2
    * - Core, height rounded up to 446 rows
-     - 240.192 x 120.420 um
+     - 240.624 x 120.420 um
    * - Core margin
      - 2.16 um (8 rows, 45 M4 tracks)
    * - Die
-     - 244.512 x 124.740 um
+     - 244.944 x 124.740 um (30,554 um2)
 
 The margin is a common multiple of the row height and the M4 pitch, so macros
 flush with the core edge have their pins on M4 tracks. Macro x positions are
-rounded to 0.432 um for the same reason. Until RTL freeze the outline is
-derived again from each netlist. At freeze ``core_width`` and ``core_height``
-are set in the settings.
+rounded to 0.432 um for the same reason. The outline was derived from the
+netlist until RTL freeze, and these figures come from the last netlist
+before it. Since freeze ``core_width`` and ``core_height`` in the settings
+hold the core fixed.
 
 Regions
 -------

@@ -243,19 +243,38 @@ Most of the workload's cycles go to writing the 1,024 weight columns through
 the AHB port, which the bench must do before it can rely on any weight.
 
 The sign-off coverage check over the seven runs gives 100 % of lines and
-99.8 % of branches. The sign-off mutant check was tried over the seven runs
-and stopped before its first mutant. On the netlist that the check builds
-from the RTL, five runs fail in Verilator from the first symbol, because
-streams 1 to 3 of ``sym_data`` read zero, while ``numerics`` and ``phase``
-pass. The same netlist passes ``workload``, ``framing`` and ``reset_host`` in
-the four-state simulator, and the RTL passes every run in both, so the
-failure comes from how Verilator schedules the gated clocks of that netlist.
-It is open, and the mutant figures are not known yet.
+99.8 % of branches.
 
-The sign-off gate-level check was run on the synthesized netlist of the
-current RTL, and every run passes from three random start states and from
-all ones. The routed netlist present at the time predates the APPLY and
-COMMIT registers and was not judged.
+The first sign-off mutant check stopped before its first mutant: with no
+mutant on, five runs failed in Verilator on the netlist that the check builds
+from the RTL, and passed on the same netlist in the four-state simulator. The
+cause was a variable part-select in the lane's weight write, which that
+netlist turns into a shift by a negative amount that Verilator 5.046
+mis-evaluates. After the lane was rewritten with constant part-selects the
+check passes. Its survivors, and what we did about them:
+
+* The read data phase held at 1 in ``meq_host`` survived, because the bench
+  did not look at ``ahb_hrdata`` outside a read. The specification now says
+  that it is zero there, and the bench checks it in every ``hclk`` cycle.
+  With the fault planted by hand the ``host`` run fails at once.
+* A clock gate's enable held at 1 (``u_combiner_gate`` in a lane) changes
+  power only, which no port shows.
+* ``~rst_n_q`` held at 0 in the ``hold`` term of either reset handshake
+  differs from the design only in the first cycle of a reset, because the
+  reset also sets ``flag_wanted``.
+* The reset value of the slicer's ``energy_load`` held at 1 loads the
+  energy register once after reset, and that register is read only at the
+  next block end, after it has been loaded again.
+* ``reset`` held at 0 in the clear of ``weight_sent`` is not seen, because
+  the flag handshake clears the pending bit a few cycles later anyway. A
+  read of STATUS in the first cycle after a one-cycle ``hresetn`` with a
+  pending column write would show it. That test is not written yet.
+
+Five planted faults (``tests/faults``) each make at least one run fail, and
+the sign-off faults check holds that.
+
+The sign-off gate-level check passes every run on the synthesized and the
+final netlist, from three random start states and from all ones.
 
 Readings of the specification
 -----------------------------

@@ -20,7 +20,7 @@ step() {
   fi
 }
 
-signoff_checks=${SIGNOFF_CHECKS:-lock,design,bench}
+signoff_checks=${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants,faults}
 
 step signoff signoff run signoff/meq.toml --only "$signoff_checks" --out build/signoff-ci
 step place make place
