@@ -167,7 +167,7 @@ route-logs: build/layout/final.odb
 # project's own checks on the final layout.
 signoff: views pictures route-logs
 	signoff run signoff/meq.toml
-	$(MAKE) own-checks SCAN_NETLIST=build/layout/final.v FINAL_DEF=build/layout/final.def
+	$(MAKE) -k own-checks SCAN_NETLIST=build/layout/final.v FINAL_DEF=build/layout/final.def
 	python3 scripts/check_floorplan.py --def build/layout/final.def
 
 # CONTINUOUS INTEGRATION

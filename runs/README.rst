@@ -3,8 +3,13 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner
 (SS, 0.63 V, 100 C) in the ``func`` mode, in ps. Runs before the clock tree
-use ideal clocks and placement parasitics. Cells count standard cells and
-macros, without fill, taps and end caps where noted.
+use ideal clocks and placement parasitics, later ones extracted parasitics.
+Cells are standard cells and macros after synthesis and placement, and
+placed cells with the tree, hold and port buffers once routed.
+
+RTL freeze is at commit 56b3ced, with the outline fixed at a core of
+240.624 x 120.420 um and a die of 244.944 x 124.740 um (30,554 um2). Every
+later RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +44,23 @@ macros, without fill, taps and end caps where noted.
      - not run
      - 15,779
      - 50,538
+   * - :doc:`03-first-signoff`
+     - c696f5f
+     - GDS, whole sign-off (FAIL, 25 passed)
+     - +47.9
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 199 (M7.W.2)
+     - 8,508
+     - 57,410
+   * - :doc:`04-freeze-signoff`
+     - d06c87b
+     - GDS, whole sign-off (PASS, 29 passed)
+     - +19.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 8,566
+     - 57,964
