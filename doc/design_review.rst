@@ -94,7 +94,7 @@ First review
      - high
      - Strips over the full core height, registers folded into rows of at
        most 13 bits with bit 0 west.
-     - the slice-plan check in CI and the placement record in ``runs/``
+     - the slice-plan check in CI (worst 0.000 um) and runs/02
    * - R13
      - L other than 4 does not fit the floorplan.
      - medium
@@ -116,7 +116,7 @@ First review
      - A single-cut stack to the rails drops too much.
      - lesser
      - Multi-cut stacks and M9 straps at most 25 um apart over the lanes.
-     - the ir check at the first full sign-off run (not run yet)
+     - the ir check of the whole sign-off run (1.15%, runs/04)
 
 Second review
 -------------
