@@ -10,7 +10,7 @@ STAMPS := build/stamps
 stamp = scripts/stamp.sh $@ $(1)
 
 .PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE \
-  scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci signoff \
+  scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci signoff check-cases \
   route gds views pictures signoff-layout signoff-timing
 
 all: lint place equiv sim sim-verilator
@@ -161,6 +161,21 @@ flow-logs: build/layout/repair.odb
 
 route-logs: build/layout/final.odb
 	$(call check_logs,$(ROUTE_STAGES:%=build/layout/%.log))
+
+# FAILING CASES
+# Each own check must fail on its bad case under tests/cases. The target
+# passes only when every one of them fails.
+expect_fail = if $(1) > build/cases/$(2).log 2>&1; then echo "$(2): passed on its bad case"; exit 1; else echo "$(2): fails as it should"; fi
+
+check-cases:
+	mkdir -p build/cases
+	@$(call expect_fail,python3 scripts/check_floorplan.py --def tests/cases/check_floorplan/bad.def --settings tests/cases/check_floorplan/bad_settings.tcl --sites tests/cases/check_floorplan/bad_sites.tsv,floorplan)
+	@$(call expect_fail,python3 scripts/check_slvt.py tests/cases/check_slvt/over_cap.def --macro fakeram7_256x32 --macro fakeram_256x128,slvt)
+	@$(call expect_fail,python3 scripts/check_clock_tree.py tests/cases/check_clock_tree/late_tree.rpt,clock_tree)
+	@$(call expect_fail,python3 scripts/check_bench_figures.py tests/cases/check_bench_figures/slow_output.log,bench_figures)
+	@$(call expect_fail,$(call check_logs,tests/cases/check_logs/unmatched.log),flow_logs)
+	@$(call expect_fail,python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_shift_sim/broken_chains.v --chains tests/cases/scan_shift_sim/broken_chains.tsv $(addprefix --liberty ,$(CELL_LIBS)) --work build/cases/scan -- $(call simulator_command,build/cases/scan/files.f,meq_scan_tb),scan_shift)
+	@$(call expect_fail,python3 scripts/xprop_sim.py --design tests/cases/xprop_sim/design.json --work build/cases/xprop -- $(call simulator_command,build/cases/xprop/files.f,meq_xprop_tb),xprop)
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the

@@ -29,6 +29,7 @@ step floorplan python3 scripts/check_floorplan.py --def build/layout/repair.def
 step equivalence make equiv
 step early make early
 step xprop make xprop
+step check-cases make check-cases
 
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
