@@ -95,3 +95,16 @@ Figures
 The SRAM timing views are typical only, so every path through a macro, the
 power and the IR drop are estimates. The main figures are in
 ``runs/signoff.csv``, written by this run.
+
+Clock skew attempts
+-------------------
+
+Two changes to how the clock tree stage taps the SRAM clock pins were tried
+on this layout and not kept. The first aimed each macro at the middle of the
+registers' arrival spread instead of their mean and added the leaf buffer's
+output net as a candidate tap; the second aimed three quarters up the
+spread. In both runs every macro chose the same tap as before, the routed
+layout was the same, and the check still read 52.1 ps. The early pin is fed
+one level above its leaf, and the next later tap lands further from the
+target in the placement estimate than after routing. Moving it needs a
+later tap or a slower macro clock buffer, which was not tried.
