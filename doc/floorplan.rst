@@ -171,10 +171,13 @@ back south through the east half to ``scan_out[i]``.
 * The ``hclk`` flops of a band lead its chain. A lockup latch
   (``DLLx1_ASAP7_75t_L``) clocked by the last ``hclk`` flop's clock follows
   them.
-* A chain whose last flop is a synchronizer's first stage swaps its last two
-  flops.
-* The tie on each ``scan_out`` port is removed and the port is driven by the
-  last flop of its chain.
+* A synchronizer's first stage must feed its second stage and nothing else
+  in the functional mode. Where one would end a chain, or stand in front of
+  the lockup latch, it trades places with the nearest flop before it that is
+  not a first stage.
+* The tie on each ``scan_out`` port is removed together with the port buffer
+  that synthesis put behind it, and the port is driven by the last flop of
+  its chain. At freeze the chains hold 538 or 539 flops, 8,616 in all.
 * The SDFH cells have only QN, so the data inverts at every flop. The order of
   every chain is written to ``build/layout/scan_chains.tsv``.
 
@@ -249,25 +252,25 @@ region, where its sinks are.
 
    * - Clock
      - Sinks
-     - Buffers
-     - Levels
      - Latency (ps)
      - Skew (ps)
+     - Wire (um)
    * - ``clk``
-     - 7,735
-     - 370 and 10 at the macros
-     - 6 to 7
-     - 248 to 266
-     - 18.2
+     - 7,840
+     - 258.3 to 276.9
+     - 18.6
+     - 13,844
    * - ``hclk``
-     - 800
-     - 118
-     - 4 to 5
-     - 171 to 188
-     - 17.2
+     - 784
+     - 161.6 to 176.4
+     - 14.7
+     - 1,921
 
-Latency and skew are the tree builder's own figures at the slow corner,
-before the macros are joined and before routing.
+Latency and skew are the tree builder's own figures at the slow corner for
+the layout of runs/04, before the macros are joined and before routing.
+After routing, sign-off reads a register skew of 32.6 ps and a mean ``clk``
+latency of 260 ps. With the SRAM clock pins counted the ``clk`` spread is
+52.1 ps, over the 47 ps budget of ``scripts/check_clock_tree.py``.
 
 Once the tree stands, the constraints are read again so that the port budgets
 count from the mean clock arrival at the registers. From here on every stage
@@ -279,8 +282,9 @@ view in both corners. Setup is repaired at the slow corner and hold at both.
   ``clk`` registers is therefore repaired in the shift mode, although the
   functional mode leaves these crossings without a hold check.
 * Every switching port meets a buffer alone. The buffers are added before the
-  tree. ``scan_en`` is held constant in both modes and keeps the buffer tree
-  that it gets at timing repair.
+  tree, a port that ``buffer_ports`` leaves bare gets one too, and all of
+  them are kept from later repairs. ``scan_en`` is held constant in both
+  modes and keeps the buffer tree that it gets at timing repair.
 
 Routing
 -------
