@@ -165,8 +165,9 @@ Test plan
        no dropped bit; the APPLY ends in ERROR and the COMMIT is queued and
        lands; the datapath finishes its block on the old configuration and
        takes the reset values from the next block; the pending column is not
-       written
-     - R8, S3, S5
+       written. Then a one-cycle ``hresetn`` with a column write pending: the
+       STATUS read in the first cycle after it shows the pending bit clear
+     - R8, S1, S3, S5
 
 Assertions on the AHB-Lite slave are live in every run: ``ahb_hreadyout``
 is high and ``ahb_hresp`` low while ``hresetn`` is low, ``ahb_hreadyout``
@@ -219,8 +220,8 @@ Verilator. The times are wall-clock seconds for seed 1, without the build.
      - 0.28
      - 1.3
    * - ``reset_host``
-     - 11,502
-     - 88
+     - 13,954
+     - 112
      - 0.15
      - 0.8
 
@@ -265,10 +266,11 @@ check passes. Its survivors, and what we did about them:
 * The reset value of the slicer's ``energy_load`` held at 1 loads the
   energy register once after reset, and that register is read only at the
   next block end, after it has been loaded again.
-* ``reset`` held at 0 in the clear of ``weight_sent`` is not seen, because
-  the flag handshake clears the pending bit a few cycles later anyway. A
-  read of STATUS in the first cycle after a one-cycle ``hresetn`` with a
-  pending column write would show it. That test is not written yet.
+* ``reset`` held at 0 in the clear of ``weight_sent`` was not seen, because
+  the flag handshake clears the pending bit a few cycles later anyway. The
+  ``reset_host`` run now ends with a one-cycle ``hresetn`` while a column
+  write is pending and reads STATUS in the first cycle after it. With the
+  fault planted by hand that read shows the pending bit and the run fails.
 
 Five planted faults (``tests/faults``) each make at least one run fail, and
 the sign-off faults check holds that.

@@ -1827,6 +1827,30 @@ module meq_tb;
       wait_until(start + BUSY_END + 300);
       check_snapshot(1);
       ahb_expect(ADDR_STATUS, 32'h0, 32'h1F);
+
+      // a one-cycle hresetn with a column write pending, and STATUS read in
+      // the first cycle after it: the pending bit must already be clear
+      start = cycle + 40;
+      schedule_block(start, 24, SLOT);
+      wait_until(start + READ_OFFSET + 200);
+      random_stage(stage, 2, 3000);
+      write_column(40, 2, stage);
+      ahb_expect(ADDR_STATUS, 32'h2, 32'h1F);
+      @(posedge hclk);
+      hresetn_target = 1'b0;
+      @(negedge hclk);
+      ids[0] = bus_submit(transfer(0, ADDR_STATUS, 32'h0, 3'd2));
+      @(posedge hclk);
+      hresetn_target = 1'b1;
+      bus_result(ids[0], 0, data);
+      if (data[4:0] !== 5'h01) begin
+        fail($sformatf("STATUS in the first cycle after a one-cycle hresetn reads %h", data));
+      end
+      if (weights_dropped != 2) begin
+        fail("the column write pending at the short hresetn was not dropped in the model");
+      end
+      wait_status_clear(32'h7);
+      wait_until(start + BUSY_END + 300);
     endtask
 
   endclass
