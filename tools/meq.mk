@@ -10,7 +10,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
 
 # PLACE AND ROUTE
 # Arguments: stage script, log.
-ROUTER_FILES := tools/meq.mk
+ROUTER_FILES := tools/meq.mk tools/hooks.tcl
 route = laypnr -exit -no_init -threads 4 -log $(2) $(1)
 
 # Arguments: stage logs. Scans them for the router's messages of unmatched

@@ -1,0 +1,31 @@
+# Steps of the layout flow that use the router's own commands and options.
+# The stage scripts under flow/ call these procedures, so that a change of
+# router touches this file alone.
+
+# CLOCK TREE
+proc build_clock_trees {buffers root_buffer max_skew max_slew} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer \
+    -max_skew $max_skew -max_slew $max_slew -no_inverters
+}
+
+proc balance_clock_trees {max_skew} {
+  repair_clock_tree -max_skew $max_skew
+}
+
+# EXTRACTION
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+proc extract_for_timing {} {
+  extract_parasitics -for_timing
+}
+
+proc extract_for_spef {} {
+  extract_parasitics
+}
+
+# ECO
+proc repair_routed {setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
