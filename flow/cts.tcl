@@ -65,8 +65,7 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_inverters
+build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
 
 # MACROS ON THE REGISTER TREE
 # Each macro gets a strong buffer beside its pin. A macro clock pin is a
@@ -168,7 +167,7 @@ foreach entry $macro_clocks {
 }
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew
+balance_clock_trees $clock_max_skew
 
 # PROPAGATED CLOCKS
 # The port budgets count from the mean arrival at the registers, so the

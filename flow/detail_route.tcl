@@ -19,7 +19,7 @@ if {$antennas > 0} {
 write_stage detail_route
 
 # TIMING ON EXTRACTED WIRES
-set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing
+use_extraction_rules $extraction_rules
+extract_for_timing
 report_corners
 report_clock_skew

@@ -4,8 +4,8 @@ set clock_tree_built 1
 read_stage_corners detail_route
 set_thread_count $route_thread_count
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing
+use_extraction_rules $extraction_rules
+extract_for_timing
 
 # BEFORE
 report_worst_slack -max
@@ -15,7 +15,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # REPAIR ON EXTRACTED WIRES
 # Each round sizes and buffers on the extracted parasitics, routes the
 # touched nets again and extracts once more. A round that loses is undone.
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+repair_routed $eco_setup_margin $eco_hold_margin
 hold_slvt_cap
 
 # ANTENNAS
@@ -28,7 +28,7 @@ if {$antennas > 0} {
 write_stage eco
 
 # AFTER
-extract_parasitics -for_timing
+extract_for_timing
 report_corners
 report_clock_skew
 report_design_area

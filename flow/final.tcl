@@ -17,12 +17,12 @@ write_stage final
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $layout_dir/final.v
 
 # PARASITICS
-set_extraction_rules_file $extraction_rules
-extract_parasitics
+use_extraction_rules $extraction_rules
+extract_for_spef
 write_spef $layout_dir/final.spef
 
 # REPORTS
-extract_parasitics -for_timing
+extract_for_timing
 report_corners
 report_clock_skew
 report_clock_latency

@@ -1,4 +1,5 @@
 # PLATFORM
+source [file join [file dirname [info script]] .. tools hooks.tcl]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
