@@ -108,3 +108,12 @@ layout was the same, and the check still read 52.1 ps. The early pin is fed
 one level above its leaf, and the next later tap lands further from the
 target in the placement estimate than after routing. Moving it needs a
 later tap or a slower macro clock buffer, which was not tried.
+
+Repeat at the landed commit
+---------------------------
+
+The whole run was repeated with ``--record`` at commit 0f67603, after the
+bench gained the one-cycle ``hresetn`` case and the router's own commands
+moved into the tool hooks. The final DEF was byte for byte the same, the run
+gave SIGNOFF PASS with the same 29 checks, and ``runs/signoff.csv`` did not
+change. The own clock tree check still reads 52.1 ps.

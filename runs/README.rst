@@ -55,7 +55,7 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 8,508
      - 57,410
    * - :doc:`04-freeze-signoff`
-     - d06c87b
+     - d06c87b, 0f67603
      - GDS, whole sign-off (PASS, 29 passed)
      - +19.1
      - 0
