@@ -81,3 +81,11 @@ max = 4
 figure = "bench_latency_cycles"
 min = 1056
 max = 1080
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die 244.944 x 124.740 um around a core of 240.624 x 120.420 um, 53% of
+# cells and macros over the core, aspect 2.0.
+[[goal]]
+figure = "die_area_um2"
+min = 30554
+max = 30555
