@@ -34,9 +34,9 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    if {$name eq "fakeram7_256x32"} {
+    if {$name eq $buffer_master} {
       lappend buffer_macros [$inst getName]
-    } elseif {$name eq "fakeram_256x128"} {
+    } elseif {$name eq $weight_master} {
       lappend weight_macros [$inst getName]
     }
   } else {
@@ -78,9 +78,14 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
 set buffer_macros [lsort -dictionary $buffer_macros]
-set buffer_width 8.36
-set buffer_height 42.0
+lassign [master_size $buffer_master] buffer_width buffer_height
 for {set i 0} {$i < 6} {incr i} {
   set column [expr {$i % 3}]
   set x [snap [expr {$core_x1 + $column * ($buffer_width + $bank_channel)}] $macro_grid]
@@ -95,7 +100,7 @@ set west_edge [expr {$core_x1 + 3 * ($buffer_width + $bank_channel)}]
 
 # WEIGHT MACROS
 # Lane l takes the macro under g_lane[l], flush with the south edge, pins east.
-set weight_width 16.72
+lassign [master_size $weight_master] weight_width weight_height
 set lanes_x1 [expr {$west_edge + $derotator_width}]
 set lanes_x2 [expr {$core_x2 - $east_width}]
 set lane_pitch [expr {($lanes_x2 - $lanes_x1) / 4.0}]

@@ -5,7 +5,9 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set macro_masters {fakeram7_256x32 fakeram_256x128}
+set buffer_master fakeram7_256x32   ;# bin buffer banks
+set weight_master fakeram_256x128   ;# lane weights
+set macro_masters [list $buffer_master $weight_master]
 set rc_script $platform_dir/setRC.tcl
 
 # Slow corner only. LVT and SLVT are the two flavors the block may use.
