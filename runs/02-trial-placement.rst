@@ -40,7 +40,9 @@ Timing by stage
 Scan stitching adds the SI loads and the chain wires, which costs about
 130 ps until repair. After repair the design is 50,538 cells with 19.6% SLVT
 (16.0% before repair), and placed timing is met at the slow corner with
-ideal clocks, inside the issue's bound of -47 ps.
+ideal clocks, within -47 ps. That bound is the clock tree's skew budget of
+5% of the period (doc/floorplan.rst, Clock tree), the most that a trial
+placement with ideal clocks may leave for the tree and the routes to recover.
 
 Congestion
 ----------
