@@ -12,6 +12,13 @@ proc balance_clock_trees {max_skew} {
   repair_clock_tree -max_skew $max_skew
 }
 
+# HOLD
+# Only the ends that miss the margin are padded, and only up to it. The
+# router otherwise also pads ends that meet it narrowly and aims past it.
+proc repair_hold_timing {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # EXTRACTION
 proc use_extraction_rules {rules} {
   set_extraction_rules_file $rules
@@ -27,5 +34,6 @@ proc extract_for_spef {} {
 
 # ECO
 proc repair_routed {setup_margin hold_margin} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args {-hold_missed_only}
 }
