@@ -66,6 +66,8 @@ route: build/layout/final.odb
 build/layout/final.def build/layout/final.v build/layout/final.spef build/layout/clock_tree.rpt: \
   build/layout/final.odb
 
+build/layout/cts_scan_chains.tsv: build/layout/cts.odb
+
 # HAND-OFF VIEWS
 # The GDS merge runs in KLayout's Python. Each timing view is written in a
 # session of its own, and the LEF with the slow one.
@@ -182,7 +184,8 @@ check-cases:
 # project's own checks on the final layout.
 signoff: views pictures route-logs
 	signoff run signoff/meq.toml
-	$(MAKE) -k own-checks SCAN_NETLIST=build/layout/final.v FINAL_DEF=build/layout/final.def
+	$(MAKE) -k own-checks SCAN_NETLIST=build/layout/final.v SCAN_CHAINS=build/layout/cts_scan_chains.tsv \
+	  FINAL_DEF=build/layout/final.def
 	python3 scripts/check_floorplan.py --def build/layout/final.def
 
 # CONTINUOUS INTEGRATION

@@ -46,128 +46,203 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM CLOCK PINS
-# Left on the net, the macros would get a tree of their own, clocked well
-# ahead of the registers. Their pins come off here and join the register
-# tree once it stands.
-set macro_clocks {}
+# SRAM CLOCK BUFFERS
+# Each macro's clock pin gets a buffer of its own beside the pin before the
+# tree is built. The tree then counts that buffer's delay like a register's
+# pin and balances the macro against the registers.
+set macro_buffer_gap 1.5
+set index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
+  if {[$iterm getNet] eq "NULL"} {
     error "[$inst getName] has no clock"
   }
-  lappend macro_clocks [list $iterm $net]
-  $iterm disconnect
-}
-
-# TREES
-build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
-
-# MACROS ON THE REGISTER TREE
-# Each macro gets a strong buffer beside its pin. A macro clock pin is a
-# heavy load, so this buffer takes about twice a leaf buffer's delay. It is
-# fed from the net of the nearest ungated leaf buffer or from the net one
-# level above, whichever brings the macro closer to the mean arrival at the
-# registers. Clock gates and their branches are left out.
-proc leaf_buffers {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      lappend pending $output
-      foreach load [$output getITerms] {
-        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-          lappend leaves $inst
-          break
-        }
-      }
-    }
-  }
-  return $leaves
-}
-
-estimate_parasitics -placement
-set arrivals {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  lappend arrivals [get_property $pin arrival_max_rise]
-}
-set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-set macro_buffer_gap 1.5
-set index 0
-foreach entry $macro_clocks {
-  lassign $entry iterm root
-  set macro [$iterm getInst]
   set pin_box [$iterm getBBox]
-  set pin_x [$pin_box xCenter]
-  set pin_y [$pin_box yCenter]
-  set best {}
-  set best_distance 1e18
-  foreach buffer [leaf_buffers $root] {
-    set box [$buffer getBBox]
-    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
+  set macro_box [$inst getBBox]
+  set pin_y [expr {[$pin_box yCenter] / double($dbu)}]
+  if {[$pin_box xCenter] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xCenter]} {
+    set x [expr {[$macro_box xMin] / double($dbu) - $macro_halo - $macro_buffer_gap}]
+  } else {
+    set x [expr {[$macro_box xMax] / double($dbu) + $macro_halo + $macro_buffer_gap}]
   }
-  if {$best eq {}} {
-    error "no leaf buffer of [$root getName] for [$macro getName]"
-  }
-  set feeds [list [[$best findITerm A] getNet]]
-  foreach driver [[lindex $feeds 0] getITerms] {
-    set parent [$driver getInst]
-    if {[$driver isOutputSignal] && [string match BUF* [[$parent getMaster] getName]]} {
-      lappend feeds [[$parent findITerm A] getNet]
-    }
-  }
-
-  $iterm connect [lindex $feeds 0]
-  set x [expr {[[$macro getBBox] xMax] / double($dbu) + $macro_halo + $macro_buffer_gap}]
-  set y [expr {$pin_y / double($dbu)}]
-  set clock_pin [get_pins [$macro getName]/clk]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $clock_pin -location [list $x $y] \
-    -buffer_name clkbuf_macro${index}_ -net_name clknet_macro${index}_
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      set input [[$driver getInst] findITerm A]
-    }
-  }
-
-  set chosen {}
-  set best_gap 1e9
-  foreach feed $feeds {
-    $input disconnect
-    $input connect $feed
-    estimate_parasitics -placement
-    set gap [expr {abs([get_property $clock_pin arrival_max_rise] - $mean_arrival)}]
-    if {$gap < $best_gap} {
-      set chosen $feed
-      set best_gap $gap
-    }
-  }
-  $input disconnect
-  $input connect $chosen
-  puts [format "%s fed from %s, %.1f ps from the mean arrival" [$macro getName] [$chosen getName] $best_gap]
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
+    -location [list $x $pin_y] -buffer_name clkbuf_macro${index}_ -net_name clknet_macro${index}_
   incr index
 }
 detailed_placement
 estimate_parasitics -placement
+
+# TREES
+build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
 balance_clock_trees $clock_max_skew
+
+# HCLK TRUNK DELAY
+# The shift mode pulses both clocks together, so the paths from the host's
+# registers into the datapath's are timed between the two trees. Buffers at
+# the hclk pin bring the host's tree to the datapath's mean arrival, which
+# spares the hold buffers that those paths would need.
+proc mean_arrival {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+estimate_parasitics -placement
+set hclk_pin [$block findBTerm hclk]
+set hclk_location [list [expr {[[$hclk_pin getBBox] xCenter] / double($dbu)}] \
+  [expr {[[$hclk_pin getBBox] yMin] / double($dbu) - 2.0}]]
+set gap [expr {[mean_arrival clk] - [mean_arrival hclk]}]
+set step 0
+set index 0
+while {$gap > $step / 2.0} {
+  set buffer [insert_buffer -net [[$hclk_pin getNet] getName] -buffer_cell $hclk_delay_buffer \
+    -location $hclk_location -buffer_name clkbuf_hclk_delay${index}_ -net_name clknet_hclk_delay${index}_]
+  $buffer setDoNotTouch 1
+  estimate_parasitics -placement
+  set new_gap [expr {[mean_arrival clk] - [mean_arrival hclk]}]
+  set step [expr {$gap - $new_gap}]
+  set gap $new_gap
+  incr index
+}
+puts [format "hclk trunk: %d buffers, mean arrival %.1f ps before clk's" $index $gap]
+detailed_placement
+estimate_parasitics -placement
+
+# SCAN CHAINS ALONG THE TREES
+# The chains are stitched again in the order in which a walk of each tree
+# meets the flops, nearest branch first, so that neighbours on a chain share
+# a leaf buffer or the branch above it. Their skew is then small and mostly
+# common path, and the shift paths need few hold buffers. Ports, lockup
+# latches and the synchronizer rules stay as in the first stitching.
+proc tree_walk {net x y} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match DLL* $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend items [list $inst [$box xCenter] [$box yCenter] [string match SDFH* $master]]
+  }
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance 1e18
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      lassign [lindex $items $index] inst item_x item_y
+      set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $items $best] inst x y flop
+    set items [lreplace $items $best $best]
+    if {$flop} {
+      lappend order [list $inst $x $y]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lassign [tree_walk [$output getNet] $x $y] part x y
+        lappend order {*}$part
+      }
+    }
+  }
+  return [list $order $x $y]
+}
+
+set flops {}
+foreach domain {hclk clk} {
+  set pin_box [[$block findBTerm $domain] getBBox]
+  lassign [tree_walk [[$block findBTerm $domain] getNet] [$pin_box xCenter] [$pin_box yCenter]] part
+  foreach flop $part {
+    lappend flops [concat $flop $domain]
+  }
+}
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flop_count
+  }
+}
+if {[llength $flops] != $scan_flop_count} {
+  error "the clock trees reach [llength $flops] of $scan_flop_count scan flops"
+}
+
+# Each chain keeps its ports: the net behind the scan_in buffer and the
+# scan_out buffer's input.
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach iterm [$head getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set head [[$inst findITerm Y] getNet]
+    }
+  }
+  lappend heads $head
+  set tail {}
+  foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tail [[$iterm getInst] findITerm A]
+    }
+  }
+  if {$tail eq {}} {
+    error "scan_out\[$chain\] has no buffer"
+  }
+  [$tail getInst] setDoNotTouch 0
+  $tail disconnect
+  lappend tails $tail
+}
+
+set lockup_nets {}
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    lappend lockup_nets [[$inst findITerm Q] getNet]
+    odb::dbInst_destroy $inst
+  }
+}
+set old_nets {}
+foreach flop $flops {
+  set iterm [[lindex $flop 0] findITerm SI]
+  if {[$iterm getNet] ni $lockup_nets} {
+    lappend old_nets [$iterm getNet]
+  }
+  $iterm disconnect
+}
+foreach net $lockup_nets {
+  odb::dbNet_destroy $net
+}
+
+set records {}
+set flop_count [llength $flops]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chains}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+  set order [keep_synchronizers_off_ends [lrange $flops $first $last]]
+  lassign [stitch_chain $chain $order [lindex $heads $chain]] net chain_records
+  lappend records {*}$chain_records
+  [lindex $tails $chain] connect $net
+  [[lindex $tails $chain] getInst] setDoNotTouch 1
+  puts "chain $chain: [llength $order] flops"
+}
+foreach net [lsort -unique $old_nets] {
+  remove_unloaded $net
+}
+write_chains $layout_dir/cts_scan_chains.tsv $records
+detailed_placement
+estimate_parasitics -placement
 
 # PROPAGATED CLOCKS
 # The port budgets count from the mean arrival at the registers, so the
@@ -177,13 +252,14 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+report_clock_arrivals
 
 # SCAN ENABLE
 repair_design -case_ports
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $clock_tree_hold_margin
+repair_hold $clock_tree_hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

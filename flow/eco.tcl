@@ -15,7 +15,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # REPAIR ON EXTRACTED WIRES
 # Each round sizes and buffers on the extracted parasitics, routes the
 # touched nets again and extracts once more. A round that loses is undone.
+report_hold_ends $eco_hold_margin
+unset_dont_use $hold_cells
 repair_routed $eco_setup_margin $eco_hold_margin
+set_dont_use $hold_cells
 hold_slvt_cap
 
 # ANTENNAS

@@ -18,7 +18,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 hold_slvt_cap
 detailed_placement
 check_placement

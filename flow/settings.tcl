@@ -29,6 +29,7 @@ set sdc_file constraints/meq_func.sdc
 if {[info exists ::env(MEQ_NETLIST)]} { set netlist $::env(MEQ_NETLIST) }
 if {[info exists ::env(MEQ_SDC)]} { set sdc_file $::env(MEQ_SDC) }
 set layout_dir build/layout
+if {[info exists ::env(MEQ_LAYOUT_DIR)]} { set layout_dir $::env(MEQ_LAYOUT_DIR) }
 set thread_count 4
 # Flip-flops, latches and clock gates stay LVT.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL
@@ -83,6 +84,124 @@ set sync_first_stage {\.stage1(\$.*)?$}
 set scan_flop_pattern {^DFFHQN(x[1-3])_ASAP7_75t_(L|SL)$}
 set scan_twin_pattern {SDFH\1_ASAP7_75t_\2}
 
+# A flop stands in a chain as {instance x y domain}. The first stage of a
+# synchronizer must feed its second stage and nothing else in the functional
+# mode, so a chain neither ends on one nor leaves one for the lockup latch at
+# its change of domain. Such a flop trades places with the nearest flop
+# before it that is not a first stage.
+proc first_stage {flop} {
+  return [regexp $::sync_first_stage [string map {\\ {}} [[lindex $flop 0] getName]]]
+}
+
+proc move_first_stage {order position} {
+  if {![first_stage [lindex $order $position]]} {
+    return $order
+  }
+  for {set other [expr {$position - 1}]} {$other >= 0} {incr other -1} {
+    if {![first_stage [lindex $order $other]]} {
+      set flop [lindex $order $position]
+      lset order $position [lindex $order $other]
+      lset order $other $flop
+      return $order
+    }
+  }
+  return $order
+}
+
+proc keep_synchronizers_off_ends {order} {
+  set last_fabric -1
+  for {set position 0} {$position < [llength $order]} {incr position} {
+    if {[lindex $order $position 3] eq "hclk"} {
+      set last_fabric $position
+    }
+  }
+  if {$last_fabric >= 0 && $last_fabric < [llength $order] - 1} {
+    set order [move_first_stage $order $last_fabric]
+  }
+  return [move_first_stage $order [expr {[llength $order] - 1}]]
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes a net that drives nothing, with its driver, and goes on up the
+# driver's input while that net is left without a load.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      lappend drivers $iterm
+    }
+    if {[llength $drivers] != 1} {
+      return
+    }
+    set inst [[lindex $drivers 0] getInst]
+    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Connects the scan inputs of one chain in order from the given net, with a
+# lockup latch where the domain changes, and returns the net of the last
+# output with the chain's records. A lockup latch is placed on the flop
+# before it and legalized by the detailed placer.
+proc stitch_chain {chain order net} {
+  set block [ord::get_db_block]
+  set latch_master [[ord::get_db] findMaster $::lockup_cell]
+  set records {}
+  set previous_domain [lindex $order 0 3]
+  set position 0
+  foreach flop $order {
+    lassign $flop inst x y domain
+    if {$domain ne $previous_domain} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+      $latch setLocation {*}[$previous_flop getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $net
+      lappend records [format "%d\t%d\t%s\t%s" $chain $position [$latch getName] lockup]
+      incr position
+    }
+    [$inst findITerm SI] connect $net
+    lappend records [format "%d\t%d\t%s\t%s" $chain $position [$inst getName] $domain]
+    incr position
+    set net [output_net $inst QN]
+    set previous_domain $domain
+    set previous_flop $inst
+  }
+  return [list $net $records]
+}
+
+proc write_chains {file records} {
+  set channel [open $file w]
+  puts $channel "chain\tposition\tinstance\tdomain"
+  puts $channel [join $records "\n"]
+  close $channel
+}
+
 # SLICE PLAN
 set slice_column_width 1.35      ;# SDFHx1
 set slice_columns 13
@@ -130,10 +249,11 @@ foreach file $liberty_files {
 set clock_wire_layer M5          ;# 19 ohm/um against the platform's 51
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx4_ASAP7_75t_L   ;# a macro clock pin is 25 fF
+set hclk_delay_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
-set clock_tree_hold_margin 5      ;# ps, for the change from estimates to routes
+set clock_tree_hold_margin 0      ;# ps, global routing repairs hold again
 
 # Both modes are timed from here on, so that hold is repaired on the shift
 # paths too. Each mode has a slow and a fast scene.
@@ -170,6 +290,68 @@ proc report_corners {} {
     report_check_types -max_delay -min_delay -corner $scene
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Mean and spread of the clock arrival at the registers of each clock, and
+# each macro clock pin against the mean of its clock.
+proc report_clock_arrivals {} {
+  foreach clock {clk hclk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set mean($clock) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "clock %s: registers %d, arrival %.1f to %.1f ps, mean %.1f ps" $clock \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean($clock)]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      puts [format "macro %s: clock arrival %.1f ps, %+.1f ps from the mean" [$inst getName] \
+        $arrival [expr {$arrival - $mean(clk)}]]
+    }
+  }
+}
+
+# Hold repair may use the kit's delay cells, which the fractional-drive bar
+# in dont_use_cells catches too. One of them gives a hold path the delay of
+# three to four small buffers. Every other repair keeps them barred.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin} {
+  report_hold_ends $margin
+  unset_dont_use $::hold_cells
+  repair_hold_timing $margin
+  set_dont_use $::hold_cells
+}
+
+# Counts the ends under a hold margin in each scene, by the kind of pin, so
+# that the logs show which mode and corner each hold repair serves.
+proc report_hold_ends {margin} {
+  set file [file join $::layout_dir hold_ends.rpt]
+  foreach scene $::scenes {
+    report_checks -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
+      -format end -slack_max $margin > $file
+    array unset count
+    array set count {scan 0 macro 0 data 0}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      if {![regexp {^(\S+)/(\S+) \((\S+)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line -> inst pin cell]} {
+        continue
+      }
+      if {$pin eq "SI"} {
+        incr count(scan)
+      } elseif {[string match fakeram* $cell]} {
+        incr count(macro)
+      } else {
+        incr count(data)
+      }
+    }
+    close $channel
+    puts [format "hold ends under %.1f ps in %s: %d scan inputs, %d macro pins, %d other" \
+      $margin $scene $count(scan) $count(macro) $count(data)]
+  }
+  file delete $file
 }
 
 # SLVT cells beyond the cap go back to their LVT twins, those with the most
