@@ -63,8 +63,10 @@ $(eval $(call layout_stage,final,build/layout/eco.odb))
 
 route: build/layout/final.odb
 
+# The final stage writes these itself. The empty recipe keeps the netlist
+# rule below, which leaves the fill cells in, from writing final.v again.
 build/layout/final.def build/layout/final.v build/layout/final.spef build/layout/clock_tree.rpt: \
-  build/layout/final.odb
+  build/layout/final.odb ;
 
 # HAND-OFF VIEWS
 # The GDS merge runs in KLayout's Python. Each timing view is written in a
