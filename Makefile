@@ -70,7 +70,9 @@ build/layout/final.def build/layout/final.v build/layout/final.spef build/layout
 
 # HAND-OFF VIEWS
 # The GDS merge runs in KLayout's Python. Each timing view is written in a
-# session of its own, and the LEF with the slow one.
+# session of its own, and the LEF with the slow one. Both timing views carry
+# the functional mode. Each mode's constraints are written in a session of
+# their own on the routed layout.
 PYTHON_EXE ?= python3
 
 build/layout/final.gds: build/layout/final.odb flow/gds.py
@@ -81,9 +83,13 @@ build/layout/meq_%.lib: build/layout/final.odb build/layout/final.spef flow/abst
 
 build/layout/meq.lef: build/layout/meq_ss.lib
 
+build/layout/meq_func.sdc build/layout/meq_shift.sdc: build/layout/meq_%.sdc: \
+  build/layout/final.odb build/layout/final.spef flow/mode_sdc.tcl constraints/meq_%.sdc
+	MEQ_MODE=$* $(call route,flow/mode_sdc.tcl,build/layout/mode_sdc_$*.log)
+
 gds: build/layout/final.gds
 views: build/layout/final.gds build/layout/meq.lef build/layout/meq_ss.lib build/layout/meq_ff.lib \
-  build/layout/final.v build/layout/final.spef
+  build/layout/final.v build/layout/final.spef build/layout/meq_func.sdc build/layout/meq_shift.sdc
 
 # PICTURES
 build/layout/global_route_congestion.png: build/layout/global_route.odb flow/congestion.tcl
