@@ -38,7 +38,23 @@ report_worst_slack -max
 report_worst_slack -min
 
 # VIEWS
-write_timing_model -library_name meq_$corner -cell_name meq $layout_dir/meq_$corner.lib
+set model $layout_dir/meq_$corner.lib
+write_timing_model -library_name meq_$corner -cell_name meq $model
+
+# MODEL NOTE
+set source [open $model]
+set lines [split [read $source] "\n"]
+close $source
+set at [lsearch -regexp $lines {^library\s*\(}]
+if {$at < 0} {
+  error "no library group in $model"
+}
+set note [list \
+  "  /* meq, functional mode (scan_en held at 0), [string toupper $corner] corner. */" \
+  "  /* Arcs through an SRAM macro and the minimum period rest on its typical-only view and are estimates. */"]
+set target [open $model w]
+puts -nonewline $target [join [linsert $lines [expr {$at + 1}] {*}$note] "\n"]
+close $target
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $layout_dir/meq.lef
 }
