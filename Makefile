@@ -11,7 +11,7 @@ stamp = scripts/stamp.sh $@ $(1)
 
 .PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE \
   scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci signoff check-cases \
-  route gds views pictures signoff-layout signoff-timing
+  route gds views check-views pictures signoff-layout signoff-timing
 
 all: lint place equiv sim sim-verilator
 
@@ -90,6 +90,14 @@ build/layout/meq_func.sdc build/layout/meq_shift.sdc: build/layout/meq_%.sdc: \
 gds: build/layout/final.gds
 views: build/layout/final.gds build/layout/meq.lef build/layout/meq_ss.lib build/layout/meq_ff.lib \
   build/layout/final.v build/layout/final.spef build/layout/meq_func.sdc build/layout/meq_shift.sdc
+
+# VIEW READ-BACK
+# The views are read together in a fresh session of the router, as the top
+# reads them, and its report is held to the port plan and the port budgets.
+check-views: views
+	$(call route,scripts/check_views.tcl,build/layout/check_views.log)
+	$(call check_logs,build/layout/check_views.log)
+	python3 scripts/check_views.py --report build/layout/check_views.rpt
 
 # PICTURES
 build/layout/global_route_congestion.png: build/layout/global_route.odb flow/congestion.tcl
