@@ -191,6 +191,7 @@ check-cases:
 	@$(call expect_fail,python3 scripts/check_bench_figures.py tests/cases/check_bench_figures/slow_output.log,bench_figures)
 	@$(call expect_fail,$(call check_logs,tests/cases/check_logs/unmatched.log),flow_logs)
 	@$(call expect_fail,python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_shift_sim/broken_chains.v --chains tests/cases/scan_shift_sim/broken_chains.tsv $(addprefix --liberty ,$(CELL_LIBS)) --work build/cases/scan -- $(call simulator_command,build/cases/scan/files.f,meq_scan_tb),scan_shift)
+	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/session.rpt --interface tests/cases/check_views/interface.rst,views)
 	@$(call expect_fail,python3 scripts/xprop_sim.py --design tests/cases/xprop_sim/design.json --work build/cases/xprop -- $(call simulator_command,build/cases/xprop/files.f,meq_xprop_tb),xprop)
 
 # WHOLE SIGN-OFF
