@@ -325,6 +325,9 @@ for sign-off, the netlist without taps and fillers, and the SPEF.
   model would take the slow clock-to-output. The models are timed from a copy
   of the constraints without ``set_driving_cell``, which would otherwise count
   into every arc.
+* Each mode's constraints are written as plain SDC from a session that
+  reads the SPEF before them, so the port budgets name a reference register
+  of the routed tree.
 
 Check
 -----

@@ -8,40 +8,117 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/layout/`` from a clean
-checkout.
+checkout, and ``make check-views`` reads them back as the top will. The ten
+SRAM macros are fakeram models with one typical Liberty view and an
+abstract LEF, so any figure that rests on them is an estimate. The last
+column of the table names those figures for each view.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - Contents
+     - Resting on the SRAM views
    * - GDS
      - ``final.gds``
-     - cells as instances; the SRAM macros are black boxes with no layout
-       in the platform
+     - standard cells as instances of the kit's layouts
+     - The macros are empty cells, because the platform has no layout for
+       them. A DRC or LVS run on this GDS judges the block around them.
    * - Abstract
      - ``meq.lef``
-     - CLASS BLOCK, 244.944 x 124.740 um, signal pins on M4 and M5, VDD and
-       VSS on M9
-   * - Timing views
-     - ``meq_ss.lib``, ``meq_ff.lib``
-     - each written in a session with one corner loaded, from constraints
-       without the port driving cell
+     - CLASS BLOCK, 244.944 x 124.740 um, signal pins on M4 (west and east)
+       and M5 (north and south), VDD and VSS on M9, every used layer
+       blocked over the die
+     - nothing
+   * - Timing model, slow
+     - ``meq_ss.lib``
+     - functional mode at SS (0.63 V, 100 C), with the SPEF and the 5%
+       derates
+     - the minimum period of ``clk``, which counts the paths through the
+       macros. No port arc passes a macro.
+   * - Timing model, fast
+     - ``meq_ff.lib``
+     - functional mode at FF, as above
+     - as above
    * - Netlist
      - ``final.v``
      - without taps and fill
+     - nothing
    * - Parasitics
      - ``final.spef``
-     - 
+     - every routed net, extracted with the platform's rules
+     - nothing
    * - Constraints
-     - ``meq_abstract_ss.sdc``, ``meq_abstract_ff.sdc`` and
-       ``constraints/meq_func.sdc``, ``constraints/meq_shift.sdc``
-     - the block's own constraints by mode
+     - ``meq_func.sdc``, ``meq_shift.sdc``
+     - each mode's constraints, written from the routed layout at SS with
+       propagated clocks
+     - nothing
 
-Every figure that rests on the SRAM views is an estimate, because the
-fakeram Liberty is typical only. The timing views carry that estimate into
-the top.
+Both timing models carry the functional mode only, with ``scan_en`` held
+at 0. They are written one corner a session, from a copy of the
+functional constraints without ``set_driving_cell``, which would otherwise
+count into every arc. The shift mode runs at 10 ns with several
+nanoseconds of setup slack, so the top times it flat from the netlist, the
+SPEF and ``meq_shift.sdc``. Two comments at the head of each model name
+its mode and corner and the figures that are estimates.
+
+The constraint views are plain SDC. Each is written from a session that
+reads the parasitics before the mode's constraints, so the port budgets
+count from one register that sits near the mean clock arrival on the
+routed tree, and the file names that register. The top needs neither the
+budget procedures nor the clock tree switch of ``constraints/`` to read
+them. The clocks, the crossing exceptions, the case analysis of
+``scan_en`` and the macro derates apply inside the block. The driving
+cells, loads and port delays stand for the block's boundary, which the top
+replaces with its own netlist when it times the block flat.
+
+Read-back
+---------
+
+``make check-views`` reads the views in a fresh session of the router, as
+the top will: the platform's LEF and slow Liberty, ``meq.lef``, both
+timing models, the netlist linked as ``meq``, the SPEF and both constraint
+views. Each mode is then timed at SS. ``scripts/check_views.py`` holds the
+session's report to these rules and fails on any miss, on a missing view
+or read, and on a report line or Liberty statement that it cannot read:
+
+* every view is present and every read succeeds (the GDS is only checked
+  to exist),
+* the ports of the netlist, the LEF and both models equal the Ports table
+  of :doc:`interface`, bit for bit and with their direction,
+* every LEF pin has a shape on the edge that the Ports table gives, on the
+  pin layer that ``flow/settings.tcl`` sets for that edge,
+* the ``bin_`` and ``sym_`` arcs of the SS model meet the port budgets,
+  and those of the FF model the minimum port delays.
+
+The budgets below, the output load and the clock uncertainties are read
+from ``signoff/meq.limits.toml``. A top that balances its tree to the
+model's clock tree delay L (the mean of its least and greatest) clocks its
+own registers at the block's mean arrival, so the margins count from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Margin
+   * - ``bin_`` setup, SS
+     - period - setup uncertainty - input budget - (L + setup arc)
+   * - ``sym_`` clock to output, SS
+     - period - setup uncertainty - output budget - (delay - L)
+   * - ``bin_`` hold, FF
+     - L + minimum input delay - hold uncertainty - hold arc
+   * - ``sym_`` clock to output, FF
+     - (delay - L) - minimum output delay - hold uncertainty
+
+Each margin is taken at every clock transition of the tables, with the
+worst constraint over the data transitions and the delay at the output
+load, and the worst of them is printed for each group. Sign-off counts
+from its reference register instead of L, at the register's late arrival
+for setup and its early arrival for hold, and with the transition of the
+driving cell rather than the worst one in the tables. Its port slacks
+therefore differ from these margins by up to a few tens of picoseconds,
+either way.
 
 Pins and placement
 ------------------
