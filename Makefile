@@ -236,7 +236,7 @@ clock-tree: build/layout/clock_tree.rpt
 bench-figures: build/sim/workload.passed
 	python3 scripts/check_bench_figures.py build/sim/workload.log
 
-own-checks: scan-sim xprop slvt clock-tree bench-figures
+own-checks: scan-sim xprop slvt clock-tree bench-figures check-views
 
 clean:
 	rm -rf build/*
