@@ -224,7 +224,7 @@ def numbers(text):
 
 
 def table(library, group):
-    """The table of a timing group as (index_1, index_2, rows), with the variables of its template."""
+    """The axes, as (variable, index), and the rows of a table, taken with its template."""
     template = library.find("lu_table_template", group.args[0])
     if not template:
         raise CheckError(f"{group.kind} uses an unknown template {group.args[0]}")
@@ -233,8 +233,12 @@ def table(library, group):
     for axis in ("1", "2"):
         variable = template.attributes.get(f"variable_{axis}")
         values = group.attributes.get(f"index_{axis}") or template.attributes.get(f"index_{axis}")
+        if variable and not values:
+            raise CheckError(f"{group.kind} table has no index_{axis}")
         if variable:
             axes.append((variable, numbers(values[0][0])))
+    if not axes:
+        raise CheckError(f"template {group.args[0]} has no variables")
     if "values" not in group.attributes:
         raise CheckError(f"{group.kind} table without values")
     rows = [numbers(row) for row in group.attributes["values"][0]]
@@ -460,7 +464,7 @@ def check_budgets(report, plan, limits_path):
         cell = cell[0]
         delay = clock_tree_delay(library, cell, "clk")
         print(f"{'SETUP AT SS' if kind == 'max' else 'HOLD AT FF'} (clk {period:.0f} ps, "
-              f"uncertainty {uncertainty:.0f} ps, clock tree {delay(0):.1f} ps, outputs at {load:g} fF)")
+              f"uncertainty {uncertainty:.0f} ps, L {delay(0):.1f} ps at an ideal edge, outputs at {load:g} fF)")
         print("  arcs                       budget  ports    margin  worst port")
         margins = input_margins(library, cell, inputs, "clk", period, uncertainty, input_low, input_high, kind)
         label = "bin_ setup" if kind == "max" else "bin_ hold"
