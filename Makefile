@@ -11,7 +11,7 @@ stamp = scripts/stamp.sh $@ $(1)
 
 .PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE \
   scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci signoff check-cases \
-  route gds views pictures signoff-layout signoff-timing
+  route gds views check-views pictures signoff-layout signoff-timing
 
 all: lint place equiv sim sim-verilator
 
@@ -63,14 +63,18 @@ $(eval $(call layout_stage,final,build/layout/eco.odb))
 
 route: build/layout/final.odb
 
+# The final stage writes these itself. The empty recipe keeps the netlist
+# rule below, which leaves the fill cells in, from writing final.v again.
 build/layout/final.def build/layout/final.v build/layout/final.spef build/layout/clock_tree.rpt: \
-  build/layout/final.odb
+  build/layout/final.odb ;
 
 build/layout/cts_scan_chains.tsv: build/layout/cts.odb
 
 # HAND-OFF VIEWS
 # The GDS merge runs in KLayout's Python. Each timing view is written in a
-# session of its own, and the LEF with the slow one.
+# session of its own, and the LEF with the slow one. Both timing views carry
+# the functional mode. Each mode's constraints are written in a session of
+# their own on the routed layout.
 PYTHON_EXE ?= python3
 
 build/layout/final.gds: build/layout/final.odb flow/gds.py
@@ -81,9 +85,21 @@ build/layout/meq_%.lib: build/layout/final.odb build/layout/final.spef flow/abst
 
 build/layout/meq.lef: build/layout/meq_ss.lib
 
+build/layout/meq_func.sdc build/layout/meq_shift.sdc: build/layout/meq_%.sdc: \
+  build/layout/final.odb build/layout/final.spef flow/mode_sdc.tcl constraints/meq_%.sdc
+	MEQ_MODE=$* $(call route,flow/mode_sdc.tcl,build/layout/mode_sdc_$*.log)
+
 gds: build/layout/final.gds
 views: build/layout/final.gds build/layout/meq.lef build/layout/meq_ss.lib build/layout/meq_ff.lib \
-  build/layout/final.v build/layout/final.spef
+  build/layout/final.v build/layout/final.spef build/layout/meq_func.sdc build/layout/meq_shift.sdc
+
+# VIEW READ-BACK
+# The views are read together in a fresh session of the router, as the top
+# reads them, and its report is held to the port plan and the port budgets.
+check-views: views
+	$(call route,scripts/check_views.tcl,build/layout/check_views.log)
+	$(call check_logs,build/layout/check_views.log)
+	python3 scripts/check_views.py --report build/layout/check_views.rpt
 
 # PICTURES
 build/layout/global_route_congestion.png: build/layout/global_route.odb flow/congestion.tcl
@@ -177,6 +193,7 @@ check-cases:
 	@$(call expect_fail,python3 scripts/check_bench_figures.py tests/cases/check_bench_figures/slow_output.log,bench_figures)
 	@$(call expect_fail,$(call check_logs,tests/cases/check_logs/unmatched.log),flow_logs)
 	@$(call expect_fail,python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_shift_sim/broken_chains.v --chains tests/cases/scan_shift_sim/broken_chains.tsv $(addprefix --liberty ,$(CELL_LIBS)) --work build/cases/scan -- $(call simulator_command,build/cases/scan/files.f,meq_scan_tb),scan_shift)
+	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/session.rpt --interface tests/cases/check_views/interface.rst,views)
 	@$(call expect_fail,python3 scripts/xprop_sim.py --design tests/cases/xprop_sim/design.json --work build/cases/xprop -- $(call simulator_command,build/cases/xprop/files.f,meq_xprop_tb),xprop)
 
 # WHOLE SIGN-OFF
@@ -222,7 +239,7 @@ clock-tree: build/layout/clock_tree.rpt
 bench-figures: build/sim/workload.passed
 	python3 scripts/check_bench_figures.py build/sim/workload.log
 
-own-checks: scan-sim xprop slvt clock-tree bench-figures
+own-checks: scan-sim xprop slvt clock-tree bench-figures check-views
 
 clean:
 	rm -rf build/*
