@@ -199,8 +199,11 @@ check-cases:
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks on the final layout.
+# Give SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: views pictures route-logs
-	signoff run signoff/meq.toml
+	signoff run signoff/meq.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k own-checks SCAN_NETLIST=build/layout/final.v SCAN_CHAINS=build/layout/cts_scan_chains.tsv \
 	  FINAL_DEF=build/layout/final.def
 	python3 scripts/check_floorplan.py --def build/layout/final.def
