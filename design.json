@@ -58,7 +58,8 @@
       "+test=numerics",
       "+test=phase",
       "+test=reset_compute",
-      "+test=reset_host"
+      "+test=reset_host",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,7 +72,7 @@ First review
      - high
      - In-reset flags that lead the toggles, all toggles held at 0 while
        either flag is seen, pending requests dropped and reported.
-     - ``test=reset_compute`` and ``test=reset_host``
+     - ``test=reset_compute``, ``test=reset_host`` and ``test=reset_both``
    * - R9
      - Bank reuse by block parity lets short blocks overwrite a bank before
        it is read.
@@ -150,7 +150,7 @@ Second review
      - medium
      - Starts are refused until a configuration copy, which the hclk side
        issues by itself after either reset.
-     - ``test=reset_compute`` and ``test=reset_host``
+     - ``test=reset_compute``, ``test=reset_host`` and ``test=reset_both``
    * - S4
      - A configuration cannot complete before traffic starts.
      - medium
@@ -162,5 +162,6 @@ Second review
      - medium
      - Port capture registers take the reset from the pin, the logic behind
        them the registered copy.
-     - ``test=reset_host`` (AHB write in the first cycle) and
+     - ``test=reset_host`` (AHB write in the first cycle),
        ``test=reset_compute`` (start in the first cycle, refused and counted)
+       and ``test=reset_both`` (both, after the later of two resets)

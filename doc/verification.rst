@@ -168,6 +168,27 @@ Test plan
        written. Then a one-cycle ``hresetn`` with a column write pending: the
        STATUS read in the first cycle after it shows the pending bit clear
      - R8, S1, S3, S5
+   * - ``reset_both``
+     - Three times during a read-out and incoming bins, with a column write
+       pending: both resets asserted within one ``hclk`` cycle and released
+       together, with a write while both are low; ``hresetn`` then
+       ``rst_n``, with ``hresetn`` released first; ``rst_n`` then
+       ``hresetn``, with ``rst_n`` released first. A start in the first
+       ``clk`` cycle after each ``rst_n`` release, an AHB write in the first
+       ``hclk`` cycle after each ``hresetn`` release, and starts in the
+       ``clk`` cycles around the later ``hresetn`` release
+     - The first-cycle writes are served and the write during reset is
+       ignored; registers read their reset values and the snapshot reads
+       zero; STATUS shows the automatic apply pending and no dropped bit, and
+       reads 0x05 while only the compute side is in reset and in the first
+       ``hclk`` cycle after ``rst_n`` rises; APPLY and COMMIT end in ERROR in
+       that window, a COMMIT in the second ``hclk`` cycle after ``rst_n``
+       rises and in the third after ``hresetn`` rises last, and an APPLY
+       while the automatic one is pending; the pending columns are not
+       written; after each restart one block runs on the reset configuration
+       with exact counters (16 dropped bins and 1 refused start, or 21 and 6),
+       then a block on a written one
+     - R8, S3, S5
 
 Assertions on the AHB-Lite slave are live in every run: ``ahb_hreadyout``
 is high and ``ahb_hresp`` low while ``hresetn`` is low, ``ahb_hreadyout``
@@ -224,6 +245,11 @@ Verilator. The times are wall-clock seconds for seed 1, without the build.
      - 112
      - 0.15
      - 0.8
+   * - ``reset_both``
+     - 23,826
+     - 144
+     - 0.28
+     - 1.1
 
 The workload run measures the figures from the DUT's outputs.
 
@@ -297,6 +323,14 @@ reading:
   is sent. The bench writes no configuration register in that window.
 * After ``rst_n`` alone the host side keeps showing the last snapshot until
   the next block end.
+* When both domains are in reset, the ``hclk`` side acknowledges the compute
+  side's flag only after ``hresetn`` ends, and that flag must then fall and
+  cross back through a synchronizer. A transfer up to the third ``hclk``
+  cycle after ``hresetn`` rises, or in the first two after ``rst_n`` rises,
+  therefore still sees the compute domain in reset. STATUS bit 2 is not
+  judged in the first cycles after ``hresetn`` rises.
+* A dropped bit set by ``rst_n`` is cleared by an ``hresetn`` that overlaps
+  it, so STATUS shows no dropped bit after both resets.
 
 What is not checked
 -------------------
@@ -304,7 +338,8 @@ What is not checked
 * The saturation of the two drop counters at 65,535, which would take more
   than 65,000 dropped bins.
 * A second reset that arrives within a few cycles of the end of an earlier
-  flag handshake, and resets of both domains at once after power-up.
+  flag handshake. A flag raised without waiting for the far acknowledgement
+  to fall, planted by hand, passes every run.
 * Snapshots skipped because the previous hand-over had not finished, which
   needs block ends closer than any accepted starts can give.
 * The wrap of SNAP_BLOCKS and of the loop state modulo 2^48 over long runs.

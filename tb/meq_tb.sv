@@ -1853,6 +1853,198 @@ module meq_tb;
       wait_until(start + BUSY_END + 300);
     endtask
 
+    // BOTH RESETS
+    // Reads STATUS, the snapshot and the registers in the window in which the
+    // host side is out of reset and the compute side is not.
+    task expect_compute_in_reset();
+      ahb_expect(ADDR_STATUS, 32'h5, 32'h1F);
+      ahb_write(ADDR_APPLY, 32'h0, 1);
+      ahb_write(ADDR_COMMIT, 32'h0, 1);
+      ahb_expect(ADDR_STATUS, 32'h5, 32'h1F);
+      for (int i = 0; i < 5; i++) begin
+        ahb_expect(ADDR_BLOCKS + 8'(4 * i), 32'h0);
+      end
+      check_shadow_registers();
+    endtask
+
+    // Starts traffic and a column write, and returns once the write is pending
+    // during a read-out while the next block's bins arrive.
+    task traffic_with_pending_write(input int bin, input int antenna, output longint first);
+      logic [31:0] stage [4];
+      apply_config(config_word(1, 1, 1, 1, 6, 1, 1), loop_word(24, 28), pair(8, -12), pair(4, 0));
+      first = cycle + 40;
+      schedule_block(start_of(first, 0), 16, SLOT);
+      schedule_block(start_of(first, 1), 128, SLOT);
+      wait_until(start_of(first, 0) + READ_OFFSET + 200);
+      random_stage(stage, antenna, 3000);
+      write_column(bin, antenna, stage);
+      ahb_expect(ADDR_STATUS, 32'h2, 32'h1F);
+      wait_cycles(40);
+    endtask
+
+    // One block on the reset configuration after both resets, then the counters.
+    task block_after_resets(input int drops, input int refused);
+      longint start;
+      wait_compute_ready();
+      ahb_expect(ADDR_STATUS, 32'h0, 32'h1F);
+      rewrite_forgotten(16);
+      start = cycle + 40;
+      schedule_block(start, 24, SLOT);
+      wait_until(start + BUSY_END + 300);
+      check_snapshot(1);
+      expect_counters(1, drops, refused);
+    endtask
+
+    task test_reset_both();
+      logic [31:0] data;
+      longint      first;
+      int          ids [5];
+      bring_up();
+      traffic_constellation = '{1, 1, 1, 1};
+      channel_slope = '{8.0, -12.0, 4.0, 0.0};
+      write_ideal_weights(24, 300);
+
+      // both together in mid-traffic, a write ignored while they are low
+      traffic_with_pending_write(20, 2, first);
+      @(posedge hclk);
+      hresetn_target = 1'b0;
+      @(posedge clk);
+      rst_n_target = 1'b0;
+      repeat (3) @(negedge hclk);
+      ids[0] = bus_submit(transfer(1, ADDR_SLOPE01, 32'hFFFF_FFFF, 3'd2));
+      bus_wait(ids[0]);
+      wait_cycles(90);
+
+      // released together: a write in the first hclk cycle and a start in the
+      // first clk cycle after, then an APPLY while the automatic one is pending
+      @(negedge hclk);
+      ids[0] = bus_submit(transfer(1, ADDR_WADDR, 32'h0000_03FF, 3'd2));
+      ids[1] = bus_submit(transfer(0, ADDR_WADDR, 32'h0, 3'd2));
+      ids[2] = bus_submit(transfer(0, ADDR_STATUS, 32'h0, 3'd2));
+      ids[3] = bus_submit(transfer(1, ADDR_APPLY, 32'h0, 3'd2));
+      @(posedge hclk);
+      hresetn_target = 1'b1;
+      @(negedge clk);
+      cut_stream(cycle + 2);
+      schedule_block(cycle + 2, 16, SLOT);
+      @(posedge clk);
+      rst_n_target = 1'b1;
+      bus_result(ids[0], 0, data);
+      bus_result(ids[1], 0, data);
+      if (data !== 32'h0000_03FF) begin
+        fail($sformatf("WADDR written in the first cycle after both resets reads %h", data));
+      end
+      bus_result(ids[2], 0, data);
+      if ((data & 32'h1B) !== 32'h01) begin
+        fail($sformatf("STATUS after both resets reads %h, expected the automatic apply pending and nothing dropped", data));
+      end
+      bus_result(ids[3], 1, data);
+      check_shadow_registers();
+      if (weights_dropped != 1) begin
+        fail("the column write pending at both resets was not dropped in the model");
+      end
+      block_after_resets(16, 1);
+
+      // hresetn, then rst_n, and hresetn released first
+      traffic_with_pending_write(21, 1, first);
+      @(posedge hclk);
+      hresetn_target = 1'b0;
+      wait_cycles(20);
+      @(posedge clk);
+      rst_n_target = 1'b0;
+      wait_cycles(30);
+      @(negedge hclk);
+      ids[0] = bus_submit(transfer(1, ADDR_WADDR, 32'h0000_0155, 3'd2));
+      ids[1] = bus_submit(transfer(0, ADDR_STATUS, 32'h0, 3'd2));
+      @(posedge hclk);
+      hresetn_target = 1'b1;
+      bus_result(ids[0], 0, data);
+      bus_result(ids[1], 0, data);
+      if ((data & 32'h1B) !== 32'h01) begin
+        fail($sformatf("STATUS in the first cycles after hresetn reads %h, expected the automatic apply pending", data));
+      end
+      expect_compute_in_reset();
+
+      // rst_n released: a start in its first clk cycle, STATUS in its first
+      // hclk cycle, and a COMMIT while the compute side is still seen in reset
+      @(negedge hclk);
+      ids[0] = bus_submit(transfer(0, ADDR_STATUS, 32'h0, 3'd2));
+      ids[1] = bus_submit(transfer(1, ADDR_COMMIT, 32'h0, 3'd2));
+      @(posedge hclk);
+      @(negedge clk);
+      cut_stream(cycle + 2);
+      schedule_block(cycle + 2, 16, SLOT);
+      @(posedge clk);
+      rst_n_target = 1'b1;
+      bus_result(ids[0], 0, data);
+      if (data[4:0] !== 5'h05) begin
+        fail($sformatf("STATUS in the first hclk cycle after rst_n reads %h, expected 05", data));
+      end
+      bus_result(ids[1], 1, data);
+      if (weights_dropped != 2) begin
+        fail("the column write pending at hresetn was not dropped in the model");
+      end
+      block_after_resets(16, 1);
+
+      // rst_n, then hresetn, and rst_n released first
+      traffic_with_pending_write(22, 3, first);
+      @(posedge clk);
+      rst_n_target = 1'b0;
+      wait_cycles(20);
+      @(posedge hclk);
+      hresetn_target = 1'b0;
+      wait_cycles(40);
+
+      // starts are refused while the compute side has no configuration
+      @(negedge clk);
+      cut_stream(cycle + 2);
+      schedule_block(cycle + 2, 16, SLOT);
+      @(posedge clk);
+      rst_n_target = 1'b1;
+      wait_cycles(100);
+
+      // hresetn released: a write in its first hclk cycle, and a start in each
+      // clk cycle around its first clk cycle, all refused
+      @(negedge hclk);
+      for (int i = 2; i <= 6; i++) begin
+        schedule_stray(cycle + i, 1);
+      end
+      ids[0] = bus_submit(transfer(1, ADDR_WADDR, 32'h0000_02AA, 3'd2));
+      ids[1] = bus_submit(transfer(0, ADDR_STATUS, 32'h0, 3'd2));
+      ids[2] = bus_submit(transfer(1, ADDR_COMMIT, 32'h0, 3'd2));
+      ids[3] = bus_submit(transfer(1, ADDR_APPLY, 32'h0, 3'd2));
+      ids[4] = bus_submit(transfer(0, ADDR_WADDR, 32'h0, 3'd2));
+      @(posedge hclk);
+      hresetn_target = 1'b1;
+      bus_result(ids[0], 0, data);
+      bus_result(ids[1], 0, data);
+      if ((data & 32'h1B) !== 32'h01) begin
+        fail($sformatf("STATUS in the first cycles after hresetn reads %h, expected the automatic apply pending", data));
+      end
+      bus_result(ids[2], 1, data);
+      bus_result(ids[3], 1, data);
+      bus_result(ids[4], 0, data);
+      if (data !== 32'h0000_02AA) begin
+        fail($sformatf("WADDR written in the first cycle after hresetn reads %h", data));
+      end
+      for (int i = 0; i < 5; i++) begin
+        ahb_expect(ADDR_BLOCKS + 8'(4 * i), 32'h0);
+      end
+      check_shadow_registers();
+      if (weights_dropped != 3) begin
+        fail("the column write pending at rst_n was not dropped in the model");
+      end
+      block_after_resets(21, 6);
+
+      // normal traffic on a written configuration
+      apply_config(config_word(2, 2, 1, 1, 7, 1, 1), loop_word(25, 29), pair(8, -12), pair(4, 0));
+      first = cycle + 40;
+      schedule_block(first, 24, SLOT);
+      wait_until(first + BUSY_END + 300);
+      check_snapshot(1);
+      expect_counters(2, 21, 6);
+    endtask
+
   endclass
 
   bench_host host;
@@ -1878,6 +2070,7 @@ module meq_tb;
       "phase":         host.test_phase();
       "reset_compute": host.test_reset_compute();
       "reset_host":    host.test_reset_host();
+      "reset_both":    host.test_reset_both();
       default: begin
         fail({"unknown test ", test_name});
       end
