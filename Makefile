@@ -120,7 +120,7 @@ equiv: build/equiv/equivalent
 # SIMULATION
 # Every run of the bench goes through the four-state simulator, and again
 # through Verilator, which the sign-off bench uses.
-TESTS := workload host framing numerics phase reset_compute reset_host reset_both
+TESTS := workload host framing numerics phase reset_compute reset_host reset_both drop_saturation
 BENCH := tb/meq_tb.f
 BENCH_FILES = $(BENCH) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv)
 

@@ -59,7 +59,8 @@
       "+test=phase",
       "+test=reset_compute",
       "+test=reset_host",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=drop_saturation"
     ]
   },
   "spec": "doc/specification.rst",

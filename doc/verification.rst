@@ -189,6 +189,15 @@ Test plan
        with exact counters (16 dropped bins and 1 refused start, or 21 and 6),
        then a block on a written one
      - R8, S3, S5
+   * - ``drop_saturation``
+     - 75 blocks back to back, each with four stored bins, then up to 927
+       refused starts or plain dropped bins that stay 65 cycles clear of
+       every block end; 67,362 dropped bins and 66,462 refused starts in all
+     - Every block's snapshot and SNAP_DROPS against the counts planned for
+       it: both counters past 32,768, dropped bins at 65,534, then 65,535
+       and held while refused starts reach 65,534 and 65,535, then both held
+       at 65,535
+     - Saturation of SNAP_DROPS
 
 Assertions on the AHB-Lite slave are live in every run: ``ahb_hreadyout``
 is high and ``ahb_hresp`` low while ``hresetn`` is low, ``ahb_hreadyout``
@@ -201,6 +210,7 @@ Results
 Every run passes on the RTL in Verilator (``--binary --timing``) and in the
 four-state simulator, with seeds 1 and 2 in both and seeds 1 to 7 in
 Verilator. The times are wall-clock seconds for seed 1, without the build.
+The nine runs together take about 3.5 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +260,11 @@ Verilator. The times are wall-clock seconds for seed 1, without the build.
      - 144
      - 0.28
      - 1.1
+   * - ``drop_saturation``
+     - 81,270
+     - 300
+     - 1.12
+     - 1.4
 
 The workload run measures the figures from the DUT's outputs.
 
@@ -335,8 +350,6 @@ reading:
 What is not checked
 -------------------
 
-* The saturation of the two drop counters at 65,535, which would take more
-  than 65,000 dropped bins.
 * A second reset that arrives within a few cycles of the end of an earlier
   flag handshake. A flag raised without waiting for the far acknowledgement
   to fall, planted by hand, passes every run.

@@ -4,7 +4,7 @@ module meq_tb;
 
   import meq_model_pkg::*;
 
-  localparam int MAX_BLOCKS   = 64;
+  localparam int MAX_BLOCKS   = 96;
   localparam int COMMAND_SPAN = 40;    // clk cycles from an APPLY or COMMIT write to its arrival, at most
   localparam int AUTO_SPAN    = 150;   // clk cycles from a reset release to the automatic apply, at most
   localparam int MAX_ERRORS   = 20;
@@ -2045,6 +2045,70 @@ module meq_tb;
       expect_counters(2, 21, 6);
     endtask
 
+    // DROP COUNTER SATURATION
+    // Every period has an accepted start with four bins, then a run of refused
+    // starts and plain drops that stays 65 cycles clear of each block end, so
+    // that every snapshot shows exact counts.
+    task test_drop_saturation();
+      int     periods;
+      int     quiet;
+      int     span;
+      int     refused [];
+      int     plain [];
+      longint first;
+      longint start;
+      int     drops;
+      int     starts;
+      bring_up();
+      traffic_constellation = '{1, 1, 1, 1};
+      apply_config(config_word(1, 1, 1, 1, 6, 1, 1), loop_word(24, 28), pair(0, 0), pair(0, 0));
+      write_ideal_weights(4, 300);
+
+      // dropped bins to 65,534 and then 65,535, with refused starts 900 behind;
+      // refused starts to 65,534 and 65,535; then 927 more of both
+      periods = 75;
+      quiet = 65;
+      span = PERIOD - 2 * quiet + 1;
+      refused = new[periods];
+      plain = new[periods];
+      for (int p = 0; p < periods; p++) begin
+        refused[p] = span;
+        plain[p] = 0;
+      end
+      refused[0] = span - 900;
+      plain[0] = 900;
+      refused[70] = 644;
+      refused[71] = 1;
+      refused[72] = 899;
+      refused[73] = 1;
+
+      first = cycle + 40;
+      for (int p = 0; p < periods; p++) begin
+        start = start_of(first, p);
+        schedule_block(start, 4, SLOT);
+        for (int i = 0; i < refused[p] + plain[p]; i++) begin
+          stimulus[start + quiet + i] = {1'b1, (i < refused[p]), random_word(), random_word(), random_word()};
+        end
+      end
+
+      // the block end at the start of period q counts periods 0 to q - 1
+      drops = refused[0] + plain[0];
+      starts = refused[0];
+      for (int q = 2; q <= periods + 1; q++) begin
+        if (q - 1 < periods) begin
+          drops += refused[q - 1] + plain[q - 1];
+          starts += refused[q - 1];
+        end
+        wait_until(start_of(first, q) + 150);
+        check_snapshot(1);
+        expect_counters(q - 1, saturate16(drops), saturate16(starts));
+      end
+      $display("dropped bins %0d, refused starts %0d", drops, starts);
+      if (bins_dropped != drops || starts_refused != starts) begin
+        fail($sformatf("test fault: framing model counted %0d drops and %0d refusals", bins_dropped, starts_refused));
+      end
+    endtask
+
   endclass
 
   bench_host host;
@@ -2071,6 +2135,7 @@ module meq_tb;
       "reset_compute": host.test_reset_compute();
       "reset_host":    host.test_reset_host();
       "reset_both":    host.test_reset_both();
+      "drop_saturation": host.test_drop_saturation();
       default: begin
         fail({"unknown test ", test_name});
       end
