@@ -1869,8 +1869,9 @@ module meq_tb;
 
     // Starts traffic and a column write, and returns once the write is pending
     // during a read-out while the next block's bins arrive.
-    task traffic_with_pending_write(input int bin, input int antenna, output longint first);
+    task traffic_with_pending_write(input int bin, input int antenna);
       logic [31:0] stage [4];
+      longint      first;
       apply_config(config_word(1, 1, 1, 1, 6, 1, 1), loop_word(24, 28), pair(8, -12), pair(4, 0));
       first = cycle + 40;
       schedule_block(start_of(first, 0), 16, SLOT);
@@ -1905,7 +1906,7 @@ module meq_tb;
       write_ideal_weights(24, 300);
 
       // both together in mid-traffic, a write ignored while they are low
-      traffic_with_pending_write(20, 2, first);
+      traffic_with_pending_write(20, 2);
       @(posedge hclk);
       hresetn_target = 1'b0;
       @(posedge clk);
@@ -1946,7 +1947,7 @@ module meq_tb;
       block_after_resets(16, 1);
 
       // hresetn, then rst_n, and hresetn released first
-      traffic_with_pending_write(21, 1, first);
+      traffic_with_pending_write(21, 1);
       @(posedge hclk);
       hresetn_target = 1'b0;
       wait_cycles(20);
@@ -1987,7 +1988,7 @@ module meq_tb;
       block_after_resets(16, 1);
 
       // rst_n, then hresetn, and rst_n released first
-      traffic_with_pending_write(22, 3, first);
+      traffic_with_pending_write(22, 3);
       @(posedge clk);
       rst_n_target = 1'b0;
       wait_cycles(20);
