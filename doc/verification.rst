@@ -284,8 +284,10 @@ The workload run measures the figures from the DUT's outputs.
 Most of the workload's cycles go to writing the 1,024 weight columns through
 the AHB port, which the bench must do before it can rely on any weight.
 
-The sign-off coverage check over the seven runs gives 100 % of lines and
-99.8 % of branches.
+The sign-off coverage check over the nine runs gives 100 % of lines (931)
+and of branches (498). The mutant check catches 29 of 30 mutants over all
+modules and 17 of 20 in control logic. Its four survivors are the clock
+gate enable, the two ``hold`` terms and ``energy_load`` described below.
 
 The first sign-off mutant check stopped before its first mutant: with no
 mutant on, five runs failed in Verilator on the netlist that the check builds
