@@ -58,7 +58,9 @@
       "+test=numerics",
       "+test=phase",
       "+test=reset_compute",
-      "+test=reset_host"
+      "+test=reset_host",
+      "+test=reset_both",
+      "+test=drop_saturation"
     ]
   },
   "spec": "doc/specification.rst",

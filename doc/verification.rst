@@ -168,6 +168,36 @@ Test plan
        written. Then a one-cycle ``hresetn`` with a column write pending: the
        STATUS read in the first cycle after it shows the pending bit clear
      - R8, S1, S3, S5
+   * - ``reset_both``
+     - Three times during a read-out and incoming bins, with a column write
+       pending: both resets asserted within one ``hclk`` cycle and released
+       together, with a write while both are low; ``hresetn`` then
+       ``rst_n``, with ``hresetn`` released first; ``rst_n`` then
+       ``hresetn``, with ``rst_n`` released first. A start in the first
+       ``clk`` cycle after each ``rst_n`` release, an AHB write in the first
+       ``hclk`` cycle after each ``hresetn`` release, and starts in the
+       ``clk`` cycles around the later ``hresetn`` release
+     - The first-cycle writes are served and the write during reset is
+       ignored; registers read their reset values and the snapshot reads
+       zero; STATUS shows the automatic apply pending and no dropped bit, and
+       reads 0x05 while only the compute side is in reset and in the first
+       ``hclk`` cycle after ``rst_n`` rises; APPLY and COMMIT end in ERROR in
+       that window, a COMMIT in the second ``hclk`` cycle after ``rst_n``
+       rises and in the third after ``hresetn`` rises last, and an APPLY
+       while the automatic one is pending; the pending columns are not
+       written; after each restart one block runs on the reset configuration
+       with exact counters (16 dropped bins and 1 refused start, or 21 and 6),
+       then a block on a written one
+     - R8, S3, S5
+   * - ``drop_saturation``
+     - 75 blocks back to back, each with four stored bins, then up to 927
+       refused starts or plain dropped bins that stay 65 cycles clear of
+       every block end; 67,362 dropped bins and 66,462 refused starts in all
+     - Every block's snapshot and SNAP_DROPS against the counts planned for
+       it: both counters past 32,768, dropped bins at 65,534, then 65,535
+       and held while refused starts reach 65,534 and 65,535, then both held
+       at 65,535
+     - Saturation of SNAP_DROPS
 
 Assertions on the AHB-Lite slave are live in every run: ``ahb_hreadyout``
 is high and ``ahb_hresp`` low while ``hresetn`` is low, ``ahb_hreadyout``
@@ -180,6 +210,7 @@ Results
 Every run passes on the RTL in Verilator (``--binary --timing``) and in the
 four-state simulator, with seeds 1 and 2 in both and seeds 1 to 7 in
 Verilator. The times are wall-clock seconds for seed 1, without the build.
+The nine runs together take about 3.5 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +255,16 @@ Verilator. The times are wall-clock seconds for seed 1, without the build.
      - 112
      - 0.15
      - 0.8
+   * - ``reset_both``
+     - 23,826
+     - 144
+     - 0.28
+     - 1.1
+   * - ``drop_saturation``
+     - 81,270
+     - 300
+     - 1.12
+     - 1.4
 
 The workload run measures the figures from the DUT's outputs.
 
@@ -243,8 +284,10 @@ The workload run measures the figures from the DUT's outputs.
 Most of the workload's cycles go to writing the 1,024 weight columns through
 the AHB port, which the bench must do before it can rely on any weight.
 
-The sign-off coverage check over the seven runs gives 100 % of lines and
-99.8 % of branches.
+The sign-off coverage check over the nine runs gives 100 % of lines (931)
+and of branches (498). The mutant check catches 29 of 30 mutants over all
+modules and 17 of 20 in control logic. Its four survivors are the clock
+gate enable, the two ``hold`` terms and ``energy_load`` described below.
 
 The first sign-off mutant check stopped before its first mutant: with no
 mutant on, five runs failed in Verilator on the netlist that the check builds
@@ -297,14 +340,21 @@ reading:
   is sent. The bench writes no configuration register in that window.
 * After ``rst_n`` alone the host side keeps showing the last snapshot until
   the next block end.
+* When both domains are in reset, the ``hclk`` side acknowledges the compute
+  side's flag only after ``hresetn`` ends, and that flag must then fall and
+  cross back through a synchronizer. A transfer up to the third ``hclk``
+  cycle after ``hresetn`` rises, or in the first two after ``rst_n`` rises,
+  therefore still sees the compute domain in reset. STATUS bit 2 is not
+  judged in the first cycles after ``hresetn`` rises.
+* A dropped bit set by ``rst_n`` is cleared by an ``hresetn`` that overlaps
+  it, so STATUS shows no dropped bit after both resets.
 
 What is not checked
 -------------------
 
-* The saturation of the two drop counters at 65,535, which would take more
-  than 65,000 dropped bins.
 * A second reset that arrives within a few cycles of the end of an earlier
-  flag handshake, and resets of both domains at once after power-up.
+  flag handshake. A flag raised without waiting for the far acknowledgement
+  to fall, planted by hand, passes every run.
 * Snapshots skipped because the previous hand-over had not finished, which
   needs block ends closer than any accepted starts can give.
 * The wrap of SNAP_BLOCKS and of the loop state modulo 2^48 over long runs.
