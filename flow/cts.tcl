@@ -161,14 +161,17 @@ proc tree_walk {net x y} {
   return [list $order $x $y]
 }
 
-set flops {}
+set walks {}
 foreach domain {hclk clk} {
   set pin_box [[$block findBTerm $domain] getBBox]
   lassign [tree_walk [[$block findBTerm $domain] getNet] [$pin_box xCenter] [$pin_box yCenter]] part
+  set walk {}
   foreach flop $part {
-    lappend flops [concat $flop $domain]
+    lappend walk [concat $flop $domain]
   }
+  dict set walks $domain $walk
 }
+set flops [concat [dict get $walks hclk] [dict get $walks clk]]
 set scan_flop_count 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -225,12 +228,23 @@ foreach net $lockup_nets {
   odb::dbNet_destroy $net
 }
 
+# Every chain takes its share of the hclk walk and then of the clk walk, so
+# that it ends on a clk flop. A scan_out port is timed on clk, and an hclk
+# flop at the end of a chain would make a crossing into it.
 set records {}
 set flop_count [llength $flops]
+set hclk_walk [dict get $walks hclk]
+set clk_walk [dict get $walks clk]
+set hclk_count [llength $hclk_walk]
+set clk_first 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chains}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-  set order [keep_synchronizers_off_ends [lrange $flops $first $last]]
+  set size [expr {($chain + 1) * $flop_count / $scan_chains - $chain * $flop_count / $scan_chains}]
+  set hclk_first [expr {$chain * $hclk_count / $scan_chains}]
+  set hclk_last [expr {($chain + 1) * $hclk_count / $scan_chains - 1}]
+  set clk_last [expr {$clk_first + $size - ($hclk_last - $hclk_first + 1) - 1}]
+  set order [concat [lrange $hclk_walk $hclk_first $hclk_last] [lrange $clk_walk $clk_first $clk_last]]
+  set clk_first [expr {$clk_last + 1}]
+  set order [keep_synchronizers_off_ends $order]
   lassign [stitch_chain $chain $order [lindex $heads $chain]] net chain_records
   lappend records {*}$chain_records
   [lindex $tails $chain] connect $net
