@@ -46,34 +46,14 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 estimate_parasitics -placement
 
-# SRAM CLOCK BUFFERS
-# Each macro's clock pin gets a buffer of its own beside the pin before the
-# tree is built. The tree then counts that buffer's delay like a register's
-# pin and balances the macro against the registers.
-set macro_buffer_gap 1.5
-set index 0
+# SRAM CLOCK PINS
+# The macro clock pins stay on the clock net. The tree builder takes each as
+# a sink with its own leaf buffer and balances it with the registers.
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set iterm [$inst findITerm clk]
-  if {[$iterm getNet] eq "NULL"} {
+  if {[[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL"} {
     error "[$inst getName] has no clock"
   }
-  set pin_box [$iterm getBBox]
-  set macro_box [$inst getBBox]
-  set pin_y [expr {[$pin_box yCenter] / double($dbu)}]
-  if {[$pin_box xCenter] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xCenter]} {
-    set x [expr {[$macro_box xMin] / double($dbu) - $macro_halo - $macro_buffer_gap}]
-  } else {
-    set x [expr {[$macro_box xMax] / double($dbu) + $macro_halo + $macro_buffer_gap}]
-  }
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
-    -location [list $x $pin_y] -buffer_name clkbuf_macro${index}_ -net_name clknet_macro${index}_
-  incr index
 }
-detailed_placement
-estimate_parasitics -placement
 
 # TREES
 build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew

@@ -249,7 +249,6 @@ foreach file $liberty_files {
 set clock_wire_layer M5          ;# 19 ohm/um against the platform's 51
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set macro_clock_buffer BUFx4_ASAP7_75t_L   ;# a macro clock pin is 25 fF
 set hclk_delay_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 30
 set clock_max_slew 60
