@@ -116,7 +116,7 @@ First review
      - A single-cut stack to the rails drops too much.
      - lesser
      - Multi-cut stacks and M9 straps at most 25 um apart over the lanes.
-     - the ir check of the whole sign-off run (1.15%, runs/04)
+     - the ir check of the whole sign-off run (1.10%, runs/05)
 
 Second review
 -------------

@@ -164,22 +164,39 @@ Scan
 
 After the floorplan every ``DFFHQN`` flop is replaced by its ``SDFH`` twin of
 the same drive, under its own name, and ``scan_en`` is joined to every SE pin.
-After global placement the flops are cut by x into 16 bands of equal count.
-Chain i runs from ``scan_in[i]`` north through the west half of its band and
-back south through the east half to ``scan_out[i]``.
+The chains are stitched twice.
 
-* The ``hclk`` flops of a band lead its chain. A lockup latch
-  (``DLLx1_ASAP7_75t_L``) clocked by the last ``hclk`` flop's clock follows
-  them.
+* After global placement the flops are cut by x into 16 bands of equal count.
+  Chain i runs from ``scan_in[i]`` north through the west half of its band and
+  back south through the east half to ``scan_out[i]``. This first order only
+  serves placement and timing repair, and is written to
+  ``build/layout/scan_chains.tsv``.
+* Once the clock trees stand, the chains are stitched again in the order in
+  which a walk of each tree meets the flops, taking the nearest branch first.
+  Neighbours on a chain then hang from one leaf buffer or from two leaves of
+  one branch, so their skew is small and mostly common path, which the timer
+  credits. Each of the 16 chains takes its share of the ``hclk`` walk and
+  then of the ``clk`` walk, 538 or 539 flops in all. This order is written
+  to ``build/layout/cts_scan_chains.tsv`` and is the one in the final
+  netlist.
+* Every chain ends on a ``clk`` flop, because ``scan_out`` is timed on
+  ``clk`` and an ``hclk`` flop there would make a crossing in the functional
+  mode. A lockup latch (``DLLx1_ASAP7_75t_L``) clocked by the last ``hclk``
+  flop's clock stands where the chain changes domain.
 * A synchronizer's first stage must feed its second stage and nothing else
   in the functional mode. Where one would end a chain, or stand in front of
   the lockup latch, it trades places with the nearest flop before it that is
   not a first stage.
 * The tie on each ``scan_out`` port is removed together with the port buffer
-  that synthesis put behind it, and the port is driven by the last flop of
-  its chain. At freeze the chains hold 538 or 539 flops, 8,616 in all.
-* The SDFH cells have only QN, so the data inverts at every flop. The order of
-  every chain is written to ``build/layout/scan_chains.tsv``.
+  that synthesis put behind it. The port buffers that the clock tree stage
+  adds stay on the ports when the chains are stitched again.
+* The SDFH cells have only QN, so the data inverts at every flop.
+
+With the chains stitched by position alone, neighbours often hung from leaves
+of branches that part near the root. Their paths then carried the full 5%
+derate of the tree without common-path credit, and 1,822 hold cells sat on
+scan inputs in the layout of runs/04. With the chains along the tree there
+are 4 (runs/05).
 
 Slice plan
 ----------
@@ -230,6 +247,25 @@ region. Each clock gets its own tree of LVT buffers (BUFx4, BUFx8 and BUFx12,
 with BUFx12 at the root) and no inverters. The ``hclk`` tree stays in the host
 region, where its sinks are.
 
+Skew budget
+~~~~~~~~~~~
+
+A port path at the top runs from a register of one block, across the top's
+wires, to a register of the next. The port budgets leave the top 941 - 375 -
+425 = 141 ps of each ``clk`` period. That remainder has to cover the top's own
+wire and buffers and the spread of the port registers around the mean clock
+arrival in the blocks at both ends, because each budget counts from that
+mean. We give each of the three a third, so every clock arrival in the block,
+registers and SRAM clock pins alike, must lie within 141 / 3 = 47 ps, 5% of
+the period. The same 5% gives 125 ps for ``hclk``, whose AHB budgets take the
+whole 2.5 ns period and whose paths are short. The insertion delay is held
+under 300 ps, because the 5% derates cost a path whose clock branches part
+near the root about 10% of it (30 ps, about the setup uncertainty).
+``scripts/check_clock_tree.py`` holds the routed layout to both limits.
+
+Construction
+~~~~~~~~~~~~
+
 * Clock wires are estimated with the resistance of M5 (19 ohm/um) rather than
   the platform's 51 ohm/um, because clock nets route on M4 to M7.
 * Skew is bounded at 30 ps and the slew at register clock pins at 60 ps, both
@@ -238,14 +274,17 @@ region, where its sinks are.
 * The tree builder balances every gated branch against the free ones. A clock
   gate is therefore clocked over 100 ps ahead of its registers, and its
   enable path has that much less time.
-* The clock pins of the ten SRAM macros are taken off the net before the tree
-  is built. Left on, they would get a tree of their own, clocked well ahead of
-  the registers they exchange data with.
-* Afterwards each macro gets a BUFx12 beside its pin. The macro clock pin is
-  a heavy load, so this buffer takes about twice the delay of a leaf buffer.
-  It is fed from the net of the nearest ungated leaf buffer or from the net
-  one level above, whichever brings the macro closer to the mean arrival at
-  the registers.
+* The SRAM clock pins (25 fF each) stay on the clock net while the tree is
+  built. The tree builder takes each one as a sink behind a leaf buffer of
+  its own and balances it with the registers. In runs/04 the pins were taken
+  off before the tree and joined to it afterwards by buffers chosen on
+  placement estimates, and after routing the earliest macro led the
+  registers' mean by 30 ps.
+* In the shift mode both clock pins are pulsed together, so the paths from
+  the host's registers into ``u_link`` are timed between the two trees. Three
+  BUFx4 at the ``hclk`` pin bring the host's tree to within 4 ps of the
+  datapath's mean arrival. With the trees 100 ps apart these paths took 2,034
+  hold cells in runs/04.
 
 .. list-table::
    :header-rows: 1
@@ -256,35 +295,47 @@ region, where its sinks are.
      - Skew (ps)
      - Wire (um)
    * - ``clk``
-     - 7,840
-     - 258.3 to 276.9
-     - 18.6
-     - 13,844
+     - 7,840 registers and 10 macros
+     - 251.0 to 271.6
+     - 20.6
+     - 14,135
    * - ``hclk``
      - 784
-     - 161.6 to 176.4
-     - 14.7
-     - 1,921
+     - 189.6 to 203.9, before 3 trunk buffers
+     - 14.3
+     - 2,031
 
 Latency and skew are the tree builder's own figures at the slow corner for
-the layout of runs/04, before the macros are joined and before routing.
-After routing, sign-off reads a register skew of 32.6 ps and a mean ``clk``
-latency of 260 ps. With the SRAM clock pins counted the ``clk`` spread is
-52.1 ps, over the 47 ps budget of ``scripts/check_clock_tree.py``.
+the layout of runs/05, before the ``hclk`` trunk and before routing. At that
+point the SRAM clock pins lie from 12 ps before to 8 ps after the registers'
+mean. After routing the ``clk`` arrivals spread from 221.7 to 259.9 ps
+(38.3 ps, SRAM pins included) and ``hclk`` from 232.9 to 261.2 ps (28.4 ps),
+against the budgets of 47 and 125 ps. In runs/04, with the macros joined
+after the tree, the spread was 52.1 ps. Sign-off holds the port registers
+to the same 5% of the period, and read 14.4 ps for them.
+
+Timing after the tree
+~~~~~~~~~~~~~~~~~~~~~
 
 Once the tree stands, the constraints are read again so that the port budgets
 count from the mean clock arrival at the registers. From here on every stage
 times both modes, each at the slow and the fast corner, with the single SRAM
 view in both corners. Setup is repaired at the slow corner and hold at both.
 
-* In scan shift both clock pins are pulsed together, and the ``hclk`` tree is
-  about 80 ps shorter than the ``clk`` tree. Hold from ``hclk`` registers into
-  ``clk`` registers is therefore repaired in the shift mode, although the
-  functional mode leaves these crossings without a hold check.
 * Every switching port meets a buffer alone. The buffers are added before the
   tree, a port that ``buffer_ports`` leaves bare gets one too, and all of
   them are kept from later repairs. ``scan_en`` is held constant in both
   modes and keeps the buffer tree that it gets at timing repair.
+* Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
+  bar on fractional-drive cells would otherwise catch. One of them gives a
+  path the delay of three or four small buffers, which the 50 ps hold time
+  of the SRAM inputs and the input ports' hold need. Every other repair keeps
+  them barred. They routed without a DRC miss in runs/05.
+* Hold is repaired only at ends that miss the margin, and only up to it. The
+  margin is 0 after the tree and 2 ps on the global routes, because each
+  later stage repairs hold again on better parasitics, and 5 ps at the ECO,
+  where the router's extraction meets sign-off's. Every hold repair logs the
+  ends under its margin by scene and pin kind.
 
 Routing
 -------
@@ -296,7 +347,7 @@ congestion picture is drawn from the global route DEF, which the viewer routes
 again with the same layers and adjustment.
 
 * Timing is repaired on the global routes within an incremental route, in
-  the same modes and corners as after the tree, with a hold margin of 2 ps.
+  the same modes and corners as after the tree.
 * After every repair the SLVT cells beyond 28% of the cells go back to their
   LVT twins, those with the most setup slack first.
 * The kit has no antenna rules, so ``check_antennas`` must find nothing after
@@ -345,3 +396,23 @@ the site record, and fails on any of these:
 * a lane flop with no site, or more than 1 um from it.
 
 ``tests/cases/check_floorplan`` holds a small DEF that fails each of these.
+
+How the known risks came out
+----------------------------
+
+The specification names three risks. In the closing layout (runs/05):
+
+* Weight word against slice columns. The global route reported 60 gcell
+  edges over the capacity that it was given (75% of the tracks), by 60
+  tracks in all. Every one lies in the lane strips between x = 91 and
+  212 um, where the weight macros' data pins meet the slice columns.
+  Detailed routing ended with no violation and DRC with none.
+* Phase loop against pipelining. The loop takes 31 cycles from the last slot
+  of a block to the load of antenna 3's start phase, which the RTL assertion
+  holds in every bench run, and leaves 4 of the 36 cycles spare. No stage in
+  the loop was added for timing.
+* Multipliers beside ten macros. The worst setup path at SS is the
+  derotator's product of a sample and the table's cosine, at +26.1 ps, with
+  22.9% SLVT cells against the cap of 28%. The worst hold path at FF is a
+  weight macro's write data, at +2.4 ps, bound by the macro's 50 ps hold
+  time.

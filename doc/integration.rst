@@ -137,30 +137,96 @@ Clocks and budgets
 ``clk`` is 0.941 ns and ``hclk`` 2.5 ns, asynchronous. The port budgets
 count from the mean clock arrival at the block's registers: ``bin_``
 inputs arrive at most 375 ps after it, ``sym_`` outputs must be taken with
-425 ps left, and ``ahb_`` ports have 1.25 ns each way on ``hclk``. The mean
-insertion delay of ``clk`` at the slow corner is about 260 ps, which the top
-must allow for when it balances its own tree to the block's ports.
+425 ps left, and ``ahb_`` ports have 1.25 ns each way on ``hclk``. Every
+minimum port delay is 0. The top balances its own tree to the insertion
+delays below, measured on the routed layout of runs/05 without derates.
 
-In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. The 16
-chains run from ``scan_in[i]`` to ``scan_out[i]``, 538 or 539 flip-flops
-each. ASAP7's scan flip-flop has only an inverted output, so the value at
-``scan_out[i]`` is inverted once for each flip-flop that it has passed.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, earliest to latest sink (ps)
+     - FF, earliest to latest sink (ps)
+   * - ``clk``
+     - 221.7 to 259.9
+     - 125.3 to 152.1
+   * - ``hclk``
+     - 232.9 to 261.2
+     - 134.5 to 151.6
+
+The ``clk`` figures count the SRAM clock pins. ``hclk`` has three buffers
+at its pin that bring its tree to the arrival of the ``clk`` tree, because
+the shift mode pulses both clock pins together. A tester that drives both
+pins from one shift clock must deliver them with the same delay to within
+a few picoseconds, or the paths from the host's registers into ``u_link``
+lose hold margin.
 
 Resets
 ------
 
 Both resets are synchronous and active low, and each must be released
 synchronously to its own clock. At power-up both must be held low together
-for at least eight ``hclk`` cycles. Either may later be pulsed alone, for any
-length, and the block returns to a known handshake state. A transfer at the
-port in the first cycle after a reset ends is captured.
+for at least eight ``hclk`` cycles. After release the compute side refuses
+every start of block until the host side has copied a configuration across,
+which it does by itself once the reset handshake completes. STATUS shows
+that copy pending, and a start before it is refused and counted.
+
+Either reset may later be pulsed alone, for any length, and the block
+returns to a known handshake state:
+
+* ``rst_n`` alone clears the datapath and its counters, keeps the weight
+  memories, and refuses starts until the host side's automatic
+  configuration copy. AHB commands answer ERROR while the compute side is
+  in reset.
+* ``hresetn`` alone returns the registers to their reset values and drops
+  pending requests. The datapath runs on until the automatic copy, from
+  which the reset values apply.
+
+Both resets together, or overlapping and released in either order, behave
+as the sequence at power-up. A transfer at the port in the first cycle
+after a reset ends is captured, and a start in the first ``clk`` cycle after
+``rst_n`` is refused and counted. :doc:`specification` gives the full rules
+and ``tb/meq_tb.sv`` tests them (``test=reset_compute``, ``reset_host`` and
+``reset_both``).
+
+Scan
+----
+
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. The 16
+chains run from ``scan_in[i]`` to ``scan_out[i]``, 538 or 539 flip-flops
+each, with one lockup latch where a chain passes from the ``hclk`` flops to
+the ``clk`` flops. ASAP7's scan flip-flop has only an inverted output, so
+the value at ``scan_out[i]`` is inverted once for each flip-flop that it has
+passed. The latch does not invert. ``build/layout/cts_scan_chains.tsv``
+lists every chain in order, and ``make scan-sim`` shifts a pattern through
+each chain of the final netlist.
 
 Power
 -----
 
-VDD and VSS are M9 straps 1 um wide, each net at a pitch of 7.56 um. The top's grid
-must land on them. On the workload of the testbench the block takes about
-57 mW at the typical corner, 51 mW of it the SRAMs at the powers that the
-specification gives. The static drop inside the block is 1.15% with ideal
-supplies at its pins, so the top's own drop comes on top of that and must
-stay within the rest of the 3% budget.
+VDD and VSS are M9 straps 1 um wide, each net at a pitch of 7.56 um, and
+the abstract shows them as the block's power pins. The top's grid must land
+on them from above, on M9 or through its own vias from a higher layer. On
+the workload of the testbench the block takes about 56.5 mW at the typical
+corner, 51.0 mW of it the SRAMs at the powers that the specification gives
+(runs/05). The static drop inside the block is 1.10% with ideal supplies at
+its pins, so the top's own drop comes on top of that and must stay within
+the rest of the 3% budget.
+
+Open items
+----------
+
+* The SRAM macros have a typical timing view only, used at every corner with
+  a 10% derate, and no layout. Paths through them, the power and the IR drop
+  are estimates, and the GDS holds empty cells for them.
+* Hold at FF has 2.4 ps of slack in the block (runs/05), on the data input
+  of a weight macro. A top that times the block flat should expect hold a
+  few picoseconds worse than the block alone and leave that margin.
+* Only L = 4 is built. The cell counts at L = 3 and 6 were not taken.
+* A second reset within a few cycles of the end of an earlier flag handshake
+  can let an already-seen request be served, as the specification says. No
+  test covers it.
+* Four mutants survive the testbench, as :doc:`verification` explains: a
+  clock gate enable held at 1 (power only), two redundant reset terms and a
+  reset value that only the first cycle after a reset shows.
+

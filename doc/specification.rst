@@ -484,6 +484,27 @@ An ``hresetn`` pulse alone:
   values apply from the next idle cycle of the datapath, as the registers
   show.
 
+Known risks
+-----------
+
+Three risks were known from the start. :doc:`floorplan` ends with how each
+came out in the closing layout.
+
+* Weight word against slice columns. The 512-bit word of a bin is the four
+  weight macros at one address, and each lane's 128-bit column is read, read
+  again and written back every slot. The lanes' registers run west to east in
+  bit order, so the 256 data pins of each weight macro and the lane's slice
+  columns contend for the same tracks in the strip beside the macro.
+* Phase loop against pipelining. The loop closes through the derotator, the
+  combiner, the slicer and the back-projection multiply, and the in-to-out
+  latency is fixed at P + 20. A stage added anywhere in the loop takes one of
+  its 4 spare cycles, so the stages cannot be stretched freely to meet the
+  clock. The RTL assertion fixes the loop at 31 cycles from the last slot of a
+  block to the load of antenna 3's start phase.
+* Multipliers beside ten macros. The lanes' multiply-accumulate trees must
+  meet 941 ps at SS with at most 28% SLVT cells, while the weight macros
+  and the bin buffer take 27% of the core and force detours around them.
+
 Test
 ----
 

@@ -64,3 +64,13 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 8,566
      - 57,964
+   * - :doc:`05-closure`
+     - 1d16c79
+     - GDS, whole sign-off (PASS, 29 passed, own checks pass)
+     - +26.1
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 8,075
+     - 52,100
