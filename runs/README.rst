@@ -74,3 +74,13 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 8,075
      - 52,100
+   * - :doc:`06-release`
+     - c4ed604
+     - fresh clone to GDS, whole sign-off with the release bars (PASS, 30 passed, own checks pass)
+     - +26.1
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 8,075
+     - 52,100
