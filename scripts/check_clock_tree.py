@@ -5,8 +5,8 @@ import re
 import sys
 
 # LIMITS IN PS
-# Skew is held to 5% of each period, the margin that synthesis left on
-# every register path. The insertion limit bounds what the 5% derates cost a
+# Skew is held to 5% of each period, which doc/floorplan.rst derives from
+# the port budgets. The insertion limit bounds what the 5% derates cost a
 # path whose clock branches part near the root: 10% of 300 ps is 30 ps,
 # about the setup uncertainty.
 LIMITS = {
