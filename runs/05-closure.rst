@@ -181,13 +181,15 @@ placement of runs/04 at the clock tree stage, the rest on whole runs.
      - 2,240 hold cells, 1,469 of them at the ECO
    * - 7
      - only missed ends padded at the ECO too
-     - spread 37.6 ps, 975 hold cells; the crossing check failed, because
+     - spread 37.6 ps, 975 hold cells; in the whole sign-off run of
+       7866e4b the crossing check failed, because
        chain 0 held only ``hclk`` flops and ended on one, which drove
        ``scan_out[0]`` (timed on ``clk``)
    * - 8
      - every chain takes a share of the ``hclk`` flops and then of the
        ``clk`` flops (3dd0c2b)
-     - SIGNOFF PASS, spread 38.4 ps, 875 hold cells
+     - SIGNOFF PASS and every own check passed, spread 38.4 ps, 875 hold
+       cells, setup +14.4 ps at SS, hold +2.7 ps at FF
    * - 9
      - our buffers beside the SRAM pins taken out (1d16c79)
      - this run

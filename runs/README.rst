@@ -64,6 +64,26 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 8,566
      - 57,964
+   * - :doc:`05-closure`, attempt 7
+     - 7866e4b
+     - GDS, whole sign-off (FAIL: crossings, 28 passed)
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - 51,911
+   * - :doc:`05-closure`, attempt 8
+     - 3dd0c2b
+     - GDS, whole sign-off (PASS, 29 passed, own checks pass)
+     - +14.4
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 8,050
+     - 51,965
    * - :doc:`05-closure`
      - 1d16c79
      - GDS, whole sign-off (PASS, 29 passed, own checks pass)
