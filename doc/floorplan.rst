@@ -327,10 +327,11 @@ view in both corners. Setup is repaired at the slow corner and hold at both.
   them are kept from later repairs. ``scan_en`` is held constant in both
   modes and keeps the buffer tree that it gets at timing repair.
 * Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the
-  bar on fractional-drive cells would otherwise catch. One of them gives a
-  path the delay of three or four small buffers, which the 50 ps hold time
-  of the SRAM inputs and the input ports' hold need. Every other repair keeps
-  them barred. They routed without a DRC miss in runs/05.
+  bar on fractional-drive cells would otherwise catch. At FF and a light
+  load HB4xp67 gives about 29 ps against 11 ps for BUFx2, and HB1xp67 a
+  BUFx2's delay in 80% of its area, which suits the 50 ps hold time of the
+  SRAM inputs and the hold of the input ports. Every other repair keeps them
+  barred. They routed without a DRC miss in runs/05.
 * Hold is repaired only at ends that miss the margin, and only up to it. The
   margin is 0 after the tree and 2 ps on the global routes, because each
   later stage repairs hold again on better parasitics, and 5 ps at the ECO,

@@ -313,8 +313,9 @@ proc report_clock_arrivals {} {
 }
 
 # Hold repair may use the kit's delay cells, which the fractional-drive bar
-# in dont_use_cells catches too. One of them gives a hold path the delay of
-# three to four small buffers. Every other repair keeps them barred.
+# in dont_use_cells catches too. At FF and a light load HB4xp67 gives about
+# 29 ps against 11 ps for BUFx2, and HB1xp67 a BUFx2's delay in 80% of its
+# area. Every other repair keeps them barred.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc repair_hold {margin} {

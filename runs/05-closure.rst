@@ -106,9 +106,10 @@ We found four causes and mended each:
   leaves of branches that part near the root, and carried the full 5% derate
   of the tree with no common-path credit. The chains are now stitched again
   after the tree, along a walk of each tree (doc/floorplan.rst, Scan).
-* The SRAM inputs need 50 ps of hold, and the small buffers that repair may
-  use give 7 to 10 ps each at FF. Hold repair may now use the kit's delay
-  cells, which give three to four times that in one cell.
+* The SRAM inputs need 50 ps of hold, and the smallest buffer that repair
+  may use (BUFx2) gives about 11 ps at FF and a light load. Hold repair may
+  now use the kit's delay cells: HB4xp67 gives about 29 ps, and HB1xp67 a
+  BUFx2's delay in 80% of its area.
 * Repair padded ends that already met the margin and aimed past it. In
   attempt 5 below, the repair on the global routes added 1,332 cells for 81
   ends under the 2 ps margin, the worst of them at -0.1 ps, and in attempt 6

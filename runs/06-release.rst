@@ -94,6 +94,11 @@ The README's "Placed cells (about 50,000)" line reads 4% over the
 specification. The SS hold line of the README gives the functional mode,
 and the shift mode reads +23.2 ps there.
 
+The commits after c4ed604 change documents, run records and two comments,
+one of them in ``flow/settings.tcl``. That comment makes every layout stage
+run again, and the rebuild through the final stage gave a byte-identical
+final DEF.
+
 Hand-off views read back
 ------------------------
 
