@@ -208,7 +208,8 @@ Registers
      - 0
      - [7:0] constellation of streams 0 to 3, two bits each (0 QPSK,
        1 16-QAM, 2 and 3 64-QAM); [12:8] mu shift m; [16] adapt enable;
-       [17] loop enable
+       [17] loop enable; [23:20] stream mask, bit c for stream c
+       (release 1.1; reads 0 in release 1.0)
    * - 0x04
      - LOOP
      - RW

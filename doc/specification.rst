@@ -173,6 +173,27 @@ zero.
 The four symbols of a bin leave together on ``sym_data``. The error energy of
 a block is E = sum of e_I^2 + e_Q^2 over every stream of every valid bin.
 
+Stream mask
+~~~~~~~~~~~
+
+In heavy rain the link falls back to fewer spatial streams, and the errors
+of the unused streams are then noise. From release 1.1, CONFIG[23:20] masks
+streams, bit c for stream c. A masked stream's error is taken as zero:
+
+    e_c = 0 for every bin while bit c is set
+
+This is applied once, where the slicer forms the error, so the masked stream
+adds nothing to the weight update (its row W[c] is written back unchanged),
+nothing to the detector terms p_a and nothing to E. Its symbol s_c is still
+computed with its unchanged weights and leaves on ``sym_data``, so that the
+modem can judge from it when the stream has recovered. Latency, throughput
+and the phase loop's cycle count do not change.
+
+The mask travels with the rest of CONFIG: an apply copies it into the
+holding copy, it crosses with that copy, and the compute side loads it with
+the constellation and mu, so each block uses one mask. With the mask at 0 the
+datapath behaves exactly as in release 1.0.
+
 Weight update
 -------------
 
@@ -373,7 +394,7 @@ from its own.
    * - ``cfg_req``, ``cfg_ack``
      - ``hclk``, ``clk``
      - toggle
-     - configuration apply, with ``cfg_hold`` (89 bits)
+     - configuration apply, with ``cfg_hold`` (93 bits; 89 in release 1.0)
    * - ``wt_req``, ``wt_ack``
      - ``hclk``, ``clk``
      - toggle
