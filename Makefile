@@ -11,7 +11,7 @@ stamp = scripts/stamp.sh $@ $(1)
 
 .PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE \
   scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci signoff check-cases \
-  route gds views check-views pictures signoff-layout signoff-timing
+  route gds views check-views pictures signoff-layout signoff-timing eco-views eco-check-views eco-route-logs eco-sim
 
 all: lint place equiv sim sim-verilator
 
@@ -195,6 +195,102 @@ check-cases:
 	@$(call expect_fail,python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_shift_sim/broken_chains.v --chains tests/cases/scan_shift_sim/broken_chains.tsv $(addprefix --liberty ,$(CELL_LIBS)) --work build/cases/scan -- $(call simulator_command,build/cases/scan/files.f,meq_scan_tb),scan_shift)
 	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/session.rpt --interface tests/cases/check_views/interface.rst,views)
 	@$(call expect_fail,python3 scripts/xprop_sim.py --design tests/cases/xprop_sim/design.json --work build/cases/xprop -- $(call simulator_command,build/cases/xprop/files.f,meq_xprop_tb),xprop)
+
+# RELEASE 1.1 ECO
+# Release 1.0's sources and scripts stay as they are. The stream mask reaches
+# a patched copy of the RTL and bench, and an edit of 1.0's routed database
+# before fill. Hold is then raised on sign-off's own parasitics.
+ECO := build/eco
+ECO_PATCH := eco/release_1_1.patch
+ECO_RTL = $(RTL:%=$(ECO)/src/%)
+ECO_FILES := eco/common.tcl tools/eco_hooks.tcl flow/settings.tcl $(SDC) $(ROUTER_FILES)
+
+$(STAMPS)/eco_src.sum: FORCE
+	@$(call stamp,$(RTL) $(BENCH_FILES) $(ECO_PATCH))
+
+$(ECO)/src/patched: $(STAMPS)/eco_src.sum
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r rtl tb $(ECO)/src/
+	patch -s -d $(ECO)/src -p1 < $(ECO_PATCH)
+	sed 's|^|$(ECO)/src/|' tb/meq_tb.f > $(ECO)/src/meq_tb.f
+	touch $@
+
+# The bench of release 1.1: every run of 1.0 and those of the patch.
+ECO_TESTS := $(TESTS) mask_streams mask_apply_reset reset_after_handshake
+
+$(ECO)/sim/%.passed: $(ECO)/src/patched
+	mkdir -p $(ECO)/sim
+	$(call simulate,$(ECO)/src/meq_tb.f,meq_tb,$*,$(ECO)/sim/$*.log)
+	grep -q "BENCH PASS" $(ECO)/sim/$*.log
+	touch $@
+
+$(ECO)/verilator/meq_tb: $(ECO)/src/patched
+	mkdir -p $(ECO)/verilator
+	$(call verilate,$(ECO)/src/meq_tb.f,meq_tb,$(ECO)/verilator)
+
+$(ECO)/verilator/%.passed: $(ECO)/verilator/meq_tb
+	$(ECO)/verilator/meq_tb +test=$* > $(ECO)/verilator/$*.log 2>&1
+	grep -q "BENCH PASS" $(ECO)/verilator/$*.log
+	touch $@
+
+eco-sim: $(ECO_TESTS:%=$(ECO)/sim/%.passed) $(ECO_TESTS:%=$(ECO)/verilator/%.passed)
+
+$(ECO)/synth/meq.v: $(ECO)/src/patched tools/synth.tcl tools/meq.mk constraints/meq_func.sdc
+	mkdir -p $(ECO)/synth
+	$(call synthesize,$(ECO)/synth,constraints/meq_func.sdc,$(ECO_RTL))
+
+$(STAMPS)/eco_edit.sum: build/layout/eco.odb FORCE
+	@$(call stamp,build/layout/eco.def build/layout/cts_scan_chains.tsv eco/edit.tcl $(ECO_FILES))
+
+$(ECO)/layout/edit.odb: $(STAMPS)/eco_edit.sum
+	mkdir -p $(ECO)/layout
+	MEQ_LAYOUT_DIR=$(ECO)/layout $(call route,eco/edit.tcl,$(ECO)/layout/edit.log)
+
+$(ECO)/layout/edit.def $(ECO)/layout/scan_chains.tsv: $(ECO)/layout/edit.odb
+
+# Sign-off's extraction of the edited layout, which the hold stage reads.
+$(ECO)/rc/done: $(ECO)/layout/edit.def
+	signoff run signoff/meq_eco.toml -D layout=edit --only parasitics --out $(ECO)/rc
+	touch $@
+
+$(STAMPS)/eco_hold.sum: $(ECO)/rc/done FORCE
+	@$(call stamp,$(ECO)/layout/edit.def eco/hold.tcl $(ECO_FILES))
+
+$(ECO)/layout/eco.odb: $(STAMPS)/eco_hold.sum
+	MEQ_LAYOUT_DIR=$(ECO)/layout $(call route,eco/hold.tcl,$(ECO)/layout/hold.log)
+
+$(ECO)/layout/final.odb: $(ECO)/layout/eco.odb flow/final.tcl
+	MEQ_LAYOUT_DIR=$(ECO)/layout $(call route,flow/final.tcl,$(ECO)/layout/final.log)
+
+$(ECO)/layout/final.def $(ECO)/layout/final.v $(ECO)/layout/final.spef $(ECO)/layout/clock_tree.rpt: \
+  $(ECO)/layout/final.odb ;
+
+$(ECO)/layout/final.gds: $(ECO)/layout/final.odb flow/gds.py
+	MEQ_LAYOUT_DIR=$(ECO)/layout $(PYTHON_EXE) flow/gds.py
+
+$(ECO)/layout/meq_%.lib: $(ECO)/layout/final.odb $(ECO)/layout/final.spef flow/abstract.tcl
+	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_CORNER=$* $(call route,flow/abstract.tcl,$(ECO)/layout/abstract_$*.log)
+
+$(ECO)/layout/meq.lef: $(ECO)/layout/meq_ss.lib
+
+$(ECO)/layout/meq_func.sdc $(ECO)/layout/meq_shift.sdc: $(ECO)/layout/meq_%.sdc: \
+  $(ECO)/layout/final.odb $(ECO)/layout/final.spef flow/mode_sdc.tcl constraints/meq_%.sdc
+	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_MODE=$* $(call route,flow/mode_sdc.tcl,$(ECO)/layout/mode_sdc_$*.log)
+
+$(ECO)/layout/final.png: $(ECO)/layout/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_STAGE=final openroad -exit -no_init flow/picture.tcl > $(ECO)/layout/picture.log 2>&1
+
+eco-views: $(ECO)/layout/final.gds $(ECO)/layout/meq.lef $(ECO)/layout/meq_ss.lib $(ECO)/layout/meq_ff.lib \
+  $(ECO)/layout/final.v $(ECO)/layout/final.spef $(ECO)/layout/meq_func.sdc $(ECO)/layout/meq_shift.sdc
+
+eco-check-views: eco-views
+	MEQ_LAYOUT_DIR=$(ECO)/layout $(call route,scripts/check_views.tcl,$(ECO)/layout/check_views.log)
+	$(call check_logs,$(ECO)/layout/check_views.log)
+	python3 scripts/check_views.py --report $(ECO)/layout/check_views.rpt
+
+eco-route-logs: $(ECO)/layout/final.odb
+	$(call check_logs,$(ECO)/layout/edit.log $(ECO)/layout/hold.log $(ECO)/layout/final.log)
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the

@@ -6,7 +6,7 @@ import sys
 import klayout.db as db
 
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-layout_dir = "build/layout"
+layout_dir = os.environ.get("MEQ_LAYOUT_DIR", "build/layout")
 top_name = "meq"
 black_boxes = re.compile(r"^fakeram")
 
