@@ -165,3 +165,78 @@ Second review
      - ``test=reset_host`` (AHB write in the first cycle),
        ``test=reset_compute`` (start in the first cycle, refused and counted)
        and ``test=reset_both`` (both, after the later of two resets)
+
+Release 1.1: stream mask
+------------------------
+
+The stream mask (CONFIG[23:20]) was reviewed as a change, by a reviewer who
+had no part in it and had only the requirements, the specification and the
+RTL change. The reviewer worked the mask through the packing and crossing,
+the read-back, applies swept across a block boundary, each reset alone, the
+update arithmetic at every mu and a randomized regression, and found the two
+faults M1 and M2. E1 to E5 are the findings of the release review of 1.0
+that the ECO had to meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The RTL change alone fails release 1.0's ``test=host``: CONFIG
+       written with all ones reads 0x00F31FFF, where 1.0's bench expects
+       0x00031FFF.
+     - low
+     - The bench's register model and the RTL change travel in one patch,
+       ``eco/stream_mask.patch``.
+     - ``test=host`` on the patched sources
+   * - M2
+     - The detector gain in the specification sums over every stream. With
+       streams masked it sums over the others only, and with all four masked
+       D_a is 0 while the loop keeps turning by I_a.
+     - low
+     - The specification now says so under Phase detector and loop filter.
+     - ``test=mask_all``
+   * - E1
+     - The error leaves the slicer as one bus tagged with its stream, and E
+       is squared from that bus. A mask applied at the update, the detector
+       and E separately can disagree between them.
+     - medium
+     - The mask is applied once, where the error register loads, with the
+       stream tag of the same stage.
+     - ``test=mask_one``, ``test=mask_three``
+   * - E2
+     - The router read hold 2.6 ps more hopeful than sign-off on the same
+       layout, so a margin chosen on its figures can leave ends under it.
+     - medium
+     - The ECO's hold stage times the edited layout on sign-off's own
+       parasitics, one file a corner, and pads only the ends under its
+       target.
+     - ECO sign-off, ``runs/07-eco-stream-mask.rst``
+   * - E3
+     - Release 1.0's final database is filled, so an edit finds no free
+       site.
+     - medium
+     - The ECO starts from 1.0's database before fill and fills again at
+       the end, with the supplies connected afresh.
+     - ECO sign-off (placement, grid, frozen)
+   * - E4
+     - New flip-flops outside the chains, or a chain that ends on a new
+       flop or crosses clocks without its lockup latch, breaks the scan
+       shift and the balance of the chains.
+     - medium
+     - Each new flop joins a chain in its own clock's part (hclk ahead of
+       the lockup latch, clk never last), the short chains first, and the
+       chain file is written again for the shift simulation.
+     - scan shift simulation and floorplan check on the ECO layout
+   * - E5
+     - A new flop on a clock net of its own lengthens the tree or leaves
+       the flop off it.
+     - low
+     - Each new flop hangs on the clock net of a register of its own group
+       (CONFIG, the holding copy, the working copy).
+     - clock tree check on the ECO layout

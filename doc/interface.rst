@@ -333,9 +333,16 @@ Ordering
    * - Pending request and ``rst_n``
      - A request that was sent is dropped, its pending bit clears and its
        dropped bit sets. The column is not written, or the configuration is
-       not copied. A queued weight write is dropped and reported alike. STATUS
-       bit 0 then shows the automatic apply pending, so it can stay set
-       throughout.
+       not copied. A queued weight write, and from release 1.1 a COMMIT in
+       its data phase, is dropped and reported alike. STATUS bit 0 then
+       shows the automatic apply pending, so it can stay set throughout.
+   * - Weight write served as ``rst_n`` begins
+     - A column that the compute side writes in the cycle in which its reset
+       begins is written, and its dropped bit can still set. Its acknowledge
+       reaches the ``hclk`` side together with the compute flag, where it
+       cannot be told from the acknowledge that the reset forces to 0, so
+       the write is reported as dropped to be safe. Writing the column again
+       is harmless.
    * - Pending request and ``hresetn``
      - The request is dropped on both sides without a report. If
        ``hresetn`` comes within a few cycles of the end of an earlier flag

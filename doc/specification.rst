@@ -218,8 +218,11 @@ weights and forms the detector term:
 
 conj(w) e = (w_I e_I + w_Q e_Q) + j (w_I e_Q - w_Q e_I). The sum D_a starts
 at zero with each block. A residual rotation of +delta on antenna a gives
-D_a of about -delta |x'_a|^2 sum |w[c][a]|^2, so D has the opposite sign to the
-phase that must be added.
+D_a of about -delta |x'_a|^2 sum |w[c][a]|^2, summed over the streams that are
+not masked, so D has the opposite sign to the phase that must be added. The
+loop gain therefore falls when streams are masked. With every stream masked
+D_a is 0, and with the loop enabled Phi_a then moves by I_a in each block,
+so the loop carries on at its last frequency estimate.
 
 After the last bin slot of a block, when the loop is enabled, each antenna's
 PI filter runs once, modulo 2^48 with 32 fraction bits:
