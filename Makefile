@@ -11,7 +11,7 @@ stamp = scripts/stamp.sh $@ $(1)
 
 .PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE \
   scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci signoff check-cases \
-  route gds views check-views pictures signoff-layout signoff-timing
+  route gds views check-views pictures signoff-layout signoff-timing scan-enable-report
 
 all: lint place equiv sim sim-verilator
 
@@ -100,6 +100,16 @@ check-views: views
 	$(call route,scripts/check_views.tcl,build/layout/check_views.log)
 	$(call check_logs,build/layout/check_views.log)
 	python3 scripts/check_views.py --report build/layout/check_views.rpt
+
+# SCAN ENABLE
+# Both modes hold scan_en constant, so no check times it. Its arrival and
+# transition at the enable pins are reported for the tester, one corner a
+# session.
+build/layout/scan_enable_%.rpt: build/layout/final.odb build/layout/final.spef scripts/report_scan_enable.tcl \
+  constraints/meq_func.sdc flow/settings.tcl
+	MEQ_CORNER=$* $(call route,scripts/report_scan_enable.tcl,build/layout/scan_enable_$*.log)
+
+scan-enable-report: build/layout/scan_enable_ss.rpt build/layout/scan_enable_ff.rpt
 
 # PICTURES
 build/layout/global_route_congestion.png: build/layout/global_route.odb flow/congestion.tcl
