@@ -120,6 +120,64 @@ driving cell rather than the worst one in the tables. Its port slacks
 therefore differ from these margins by up to a few tens of picoseconds,
 either way.
 
+Read-back against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.0 (runs/06) the read-back gives func setup +19.9 ps at SS and
+sign-off +26.1 ps. We measured the difference on the layout of commit
+b6f67d1, with one ``signoff run signoff/meq.toml --only slack`` and read-back
+sessions of the router on the same views. Both report the same worst path,
+from ``u_derotator.cosine_magnitude[3]`` to ``u_derotator.product_i_cos[23]``,
+register to register on ``clk``.
+
+The parasitics make the difference. ``final.spef`` comes from the router's
+own extractor, while sign-off extracts the layout again with OpenRCX and the
+same rules file. Over the 58,564 nets the router's SPEF holds 7.4% more
+capacitance (97.9 against 91.1 pF, 12% more on the median net) and 2% less
+resistance. With sign-off's SPEF in place of ``final.spef`` the read-back
+session gives the sign-off figure to within 0.15 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Parasitics
+     - Setup slack on the path (ps)
+   * - Read-back (``scripts/check_views.tcl``)
+     - ``final.spef``
+     - +19.90
+   * - Read-back
+     - sign-off's SS extraction
+     - +25.95
+   * - Sign-off, func at SS
+     - its own extraction
+     - +26.10
+
+Of the 6.05 ps, 5.2 ps is the data path, which sees 2 to 3% less load on
+every stage, and 0.8 ps is clock skew (the capture clock arrives 1.0 ps later
+and the launch clock 0.2 ps later). Reconvergence pessimism and setup time
+add 0.1 ps. The last 0.15 ps lies in sign-off's own session and was not
+traced further. We ruled out the other suspects:
+
+* Via resistance. The routed database already holds the kit's cut
+  resistances (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7),
+  and the router's extraction uses them. An extraction with them set again
+  as sign-off sets them is byte for byte the same. In sign-off's extraction the vias cost 2.0 ps
+  on this path (+27.95 ps without them), so both sides count them.
+* Clock latency. With the same SPEF the launch and capture latencies of the
+  path agree between the sessions.
+* Port budgets. No port delay lies on the path. The reference registers do
+  differ (``g_lane[2].u_lane.stored_column[83]`` in the view SDC,
+  ``u_loop_filter.integral[2][20]`` in sign-off), which moves only port paths.
+* Derates. The view SDC carries the 5% derates and the 10% on the macros,
+  and both sessions apply them.
+
+The top should take +19.9 ps. It is what the hand-off views give, because
+``final.spef`` and both timing models come from the router's extraction,
+and it is the smaller figure. Sign-off's +26.1 ps remains the block's sign-off
+figure. A top that extracts the flat layout again with OpenRCX should see
+about that.
+
 Pins and placement
 ------------------
 
