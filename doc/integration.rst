@@ -259,6 +259,49 @@ passed. The latch does not invert. ``build/layout/cts_scan_chains.tsv``
 lists every chain in order, and ``make scan-sim`` shifts a pattern through
 each chain of the final netlist.
 
+Both modes hold ``scan_en`` constant, so no timing check covers its tree of
+203 buffers to 8,678 enable pins, the SE pins of the 8,616 scan flip-flops
+and of the 62 clock gates. The lockup latches have none. ``make
+scan-enable-report`` times the tree on the routed layout with
+``scripts/report_scan_enable.tcl``, one corner a session. It lifts the case
+analysis and times the port as a data input with an input delay of 0, driven
+by the BUFx2 and derated as the functional constraints set, so the latest
+arrival carries the late 5% and the earliest the early 5%. The script fails
+when a file cannot be read or when it finds no enable pin, or one that
+``scan_en`` does not reach.
+
+The figures below come from release 1.0's layout (commit b6f67d1) and its
+``final.spef``. Arrivals count from the edge at the input of the driving
+BUFx2, so they include its delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Pins
+     - Latest arrival (ps)
+     - Earliest arrival (ps)
+     - Worst transition (ps)
+   * - SS
+     - 8,678
+     - 1,263.2
+     - 107.0
+     - 158.1
+   * - FF
+     - 8,678
+     - 705.8
+     - 65.8
+     - 94.9
+
+The latest arrival is at ``g_lane[3].u_lane.record_index[5][1]`` at both
+corners. The tester must change ``scan_en`` at least the latest SS arrival,
+plus the SE setup time, before the clock edge that is to see the new value.
+The earliest FF arrival is shorter than the clock insertion delay at FF
+(from 125.3 ps, above), so a change that comes with a clock edge can reach
+some flip-flops before that edge does. A change must therefore also stay
+clear of the edge before it, and the 10 ns shift period leaves room for
+both.
+
 Power
 -----
 
