@@ -120,6 +120,64 @@ driving cell rather than the worst one in the tables. Its port slacks
 therefore differ from these margins by up to a few tens of picoseconds,
 either way.
 
+Read-back against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.0 (runs/06) the read-back gives func setup +19.9 ps at SS and
+sign-off +26.1 ps. We measured the difference on the layout of commit
+b6f67d1, with one ``signoff run signoff/meq.toml --only slack`` and read-back
+sessions of the router on the same views. Both report the same worst path,
+from ``u_derotator.cosine_magnitude[3]`` to ``u_derotator.product_i_cos[23]``,
+register to register on ``clk``.
+
+The parasitics make the difference. ``final.spef`` comes from the router's
+own extractor, while sign-off extracts the layout again with OpenRCX and the
+same rules file. Over the 58,564 nets the router's SPEF holds 7.4% more
+capacitance (97.9 against 91.1 pF, 12% more on the median net) and 2% less
+resistance. With sign-off's SPEF in place of ``final.spef`` the read-back
+session gives the sign-off figure to within 0.15 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Parasitics
+     - Setup slack on the path (ps)
+   * - Read-back (``scripts/check_views.tcl``)
+     - ``final.spef``
+     - +19.90
+   * - Read-back
+     - sign-off's SS extraction
+     - +25.95
+   * - Sign-off, func at SS
+     - its own extraction
+     - +26.10
+
+Of the 6.05 ps, 5.2 ps is the data path, which sees 2 to 3% less load on
+every stage, and 0.8 ps is clock skew (the capture clock arrives 1.0 ps later
+and the launch clock 0.2 ps later). Reconvergence pessimism and setup time
+add 0.1 ps. The last 0.15 ps lies in sign-off's own session and was not
+traced further. We ruled out the other suspects:
+
+* Via resistance. The routed database already holds the kit's cut
+  resistances (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7),
+  and the router's extraction uses them. An extraction with them set again
+  as sign-off sets them is byte for byte the same. In sign-off's extraction the vias cost 2.0 ps
+  on this path (+27.95 ps without them), so both sides count them.
+* Clock latency. With the same SPEF the launch and capture latencies of the
+  path agree between the sessions.
+* Port budgets. No port delay lies on the path. The reference registers do
+  differ (``g_lane[2].u_lane.stored_column[83]`` in the view SDC,
+  ``u_loop_filter.integral[2][20]`` in sign-off), which moves only port paths.
+* Derates. The view SDC carries the 5% derates and the 10% on the macros,
+  and both sessions apply them.
+
+The top should take +19.9 ps. It is what the hand-off views give, because
+``final.spef`` and both timing models come from the router's extraction,
+and it is the smaller figure. Sign-off's +26.1 ps remains the block's sign-off
+figure. A top that extracts the flat layout again with OpenRCX should see
+about that.
+
 Pins and placement
 ------------------
 
@@ -200,6 +258,49 @@ the value at ``scan_out[i]`` is inverted once for each flip-flop that it has
 passed. The latch does not invert. ``build/layout/cts_scan_chains.tsv``
 lists every chain in order, and ``make scan-sim`` shifts a pattern through
 each chain of the final netlist.
+
+Both modes hold ``scan_en`` constant, so no timing check covers its tree of
+203 buffers to 8,678 enable pins, the SE pins of the 8,616 scan flip-flops
+and of the 62 clock gates. The lockup latches have none. ``make
+scan-enable-report`` times the tree on the routed layout with
+``scripts/report_scan_enable.tcl``, one corner a session. It lifts the case
+analysis and times the port as a data input with an input delay of 0, driven
+by the BUFx2 and derated as the functional constraints set, so the latest
+arrival carries the late 5% and the earliest the early 5%. The script fails
+when a file cannot be read or when it finds no enable pin, or one that
+``scan_en`` does not reach.
+
+The figures below come from release 1.0's layout (commit b6f67d1) and its
+``final.spef``. Arrivals count from the edge at the input of the driving
+BUFx2, so they include its delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Pins
+     - Latest arrival (ps)
+     - Earliest arrival (ps)
+     - Worst transition (ps)
+   * - SS
+     - 8,678
+     - 1,263.2
+     - 107.0
+     - 158.1
+   * - FF
+     - 8,678
+     - 705.8
+     - 65.8
+     - 94.9
+
+The latest arrival is at ``g_lane[3].u_lane.record_index[5][1]`` at both
+corners. The tester must change ``scan_en`` at least the latest SS arrival,
+plus the SE setup time, before the clock edge that is to see the new value.
+The earliest FF arrival is shorter than the clock insertion delay at FF
+(from 125.3 ps, above), so a change that comes with a clock edge can reach
+some flip-flops before that edge does. A change must therefore also stay
+clear of the edge before it, and the 10 ns shift period leaves room for
+both.
 
 Power
 -----
