@@ -8,6 +8,12 @@ MACRO_LIBS := $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeram_256x128.lib
 SYNTH_FILES := tools/synth.tcl tools/meq.mk
 synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) 2>&1 | tee $(1)/synth.log
 
+# For an ECO. Arguments: choices file, output folder, constraints, sources.
+# The first records how the operators were built, the second builds them so.
+SYNTH_ECO_FILES := tools/synth_eco.tcl $(SYNTH_FILES)
+synthesize_recorded = gatesyn tools/synth_eco.tcl record $(1) $(2) $(3) $(4) 2>&1 | tee $(2)/synth.log
+synthesize_like = gatesyn tools/synth_eco.tcl like $(1) $(2) $(3) $(4) 2>&1 | tee $(2)/synth.log
+
 # PLACE AND ROUTE
 # Arguments: stage script, log.
 ROUTER_FILES := tools/meq.mk tools/hooks.tcl
