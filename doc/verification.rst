@@ -51,11 +51,13 @@ The model is a class that holds the weight store, the loop state and the
 sine table, which it computes from the formula of the specification. Its
 ``run_block`` takes the configuration in force and the stored bins of one
 block and, for every valid bin in slot order, derotates the four antennas,
-forms the four stream sums, slices them, forms the errors, adds the error
-energy and the detector terms and, with adaptation on, writes back the
-column updates. After the last slot it runs the loop filters and loads the
-next start phases. Every rounding and saturation point is the one named in
-the specification, and all sums are kept in 64-bit integers.
+forms the four stream sums, slices them, forms the errors, sets the errors
+of masked streams (CONFIG[23:20]) to zero, adds the error energy and the
+detector terms and, with adaptation on, writes back the column updates. A
+masked stream's symbols are formed as before. After the last slot it runs
+the loop filters and loads the next start phases. Every rounding and
+saturation point is the one named in the specification, and all sums are
+kept in 64-bit integers.
 
 The model can run block by block because a configuration is copied, and a
 host column written, only in an idle cycle of the datapath. The bench
@@ -68,6 +70,19 @@ read-out that starts after the latest cycle. A read-out start or a reset that
 falls inside such a window fails the run as a fault of the test, so every run
 keeps its commands clear of block boundaries. A STATUS read that shows the
 pending bit clear ends the window early.
+
+Only ``reset_after_handshake`` puts resets inside such windows on purpose.
+There a column write that meets ``rst_n`` is resolved by STATUS bit 4. A
+write that is not reported dropped must have landed. A write that is
+reported dropped may still have landed, because the compute side can write
+it in the cycle in which its reset begins. For such a write the bench runs
+the model of the next block twice, once with the old and once with the
+written column, and the symbols must follow one of the two predictions
+throughout the block. The bench then keeps that model and its snapshot. A
+write that meets ``hresetn`` leaves its column unknown until the bench
+writes it again. An automatic apply that meets a reset needs no resolution,
+because a compute reset clears the copy and after ``hresetn`` the next
+automatic apply copies the same reset values.
 
 Each column of the weight store is marked as written when a host write
 lands. A read-out that would use a column that the bench never wrote, or one
@@ -198,6 +213,54 @@ Test plan
        and held while refused starts reach 65,534 and 65,535, then both held
        at 65,535
      - Saturation of SNAP_DROPS
+   * - ``mask_streams``
+     - CONFIG written with each of the 16 mask values and random other bits;
+       64-bin blocks with rows written off their ideal values, adaptation
+       (m = 6) and the loops on, with stream 2, then streams 0, 1 and 3, then
+       all four, then stream 3 masked; a last block with no mask and no
+       adaptation
+     - CONFIG reads 0 after reset and each written value back on its RW
+       bits; every symbol, including those of masked streams; each block's
+       snapshot (error energy and start phases); SNAP_ENERGY reads 0 for the
+       block with all four masked. Rows of the weight store are judged
+       through the blocks after, which use them
+     - Stream mask
+   * - ``mask_apply_reset``
+     - 128-bin blocks back to back with the mask set, changed, cleared and
+       set again by APPLY at 200, 480, 900 and 300 cycles into a read-out;
+       ``hresetn`` alone for 8 cycles during a block with a mask in force;
+       ``rst_n`` alone during a block, with a new mask written to CONFIG
+       while it is low and a start in the first cycle after it;
+       a 3-cycle ``rst_n`` with the registers unchanged
+     - Every symbol and snapshot, each block on one mask; CONFIG and every
+       register at reset values and STATUS 0x01 after ``hresetn``, the block
+       in flight ending on its mask and the next on the reset values; STATUS
+       0x05 during ``rst_n``, the first start refused (16 dropped bins, 1
+       refused start) and the next block on the mask written during the
+       reset; after the short ``rst_n`` the same mask with the loop state
+       cleared
+     - Stream mask, S1, S3
+   * - ``reset_after_handshake``
+     - ``hresetn`` for 9 cycles, then again for 1 or 4 cycles after 1 to 11
+       cycles high, with WADDR and COMMIT written in the first cycles after
+       the first release; ``rst_n`` for 30 cycles, then again for 1 or 5
+       cycles after 1 to 25 cycles high, while COMMIT is retried until it is
+       taken, each attempt followed at once by a STATUS read; ``rst_n`` for
+       30 cycles, then again for one cycle after 2 to 17 cycles high, with
+       STATUS read in every ``hclk`` cycle. The datapath is idle at each
+       reset, and a 16-bin block follows each of the 52 points
+     - After each point: STATUS clear within 4,000 polls, registers at reset
+       values after ``hresetn``, a new column write (and after every other
+       ``hresetn`` an APPLY) served within 60 ``hclk`` cycles, and the block
+       on the automatic or written configuration with exact symbols and
+       snapshot, and after ``rst_n`` exact counters. The write that met
+       ``rst_n`` against STATUS bit 4: landed if not reported, either column
+       value if reported, and reported and not landed if its COMMIT ended
+       within three ``clk`` cycles of the reset or was followed by STATUS
+       bit 2. In the last 16 points STATUS bit 2 must read clear and then set
+       again after the second reset
+     - The second reset of the flag handshake, S1, the ordering table of
+       :doc:`interface`
 
 Assertions on the AHB-Lite slave are live in every run: ``ahb_hreadyout``
 is high and ``ahb_hresp`` low while ``hresetn`` is low, ``ahb_hreadyout``
@@ -207,10 +270,13 @@ is low only with ``ahb_hresp`` high and only in a data phase, and a low
 Results
 -------
 
-Every run passes on the RTL in Verilator (``--binary --timing``) and in the
-four-state simulator, with seeds 1 and 2 in both and seeds 1 to 7 in
-Verilator. The times are wall-clock seconds for seed 1, without the build.
-The nine runs together take about 3.5 s in Verilator.
+All twelve runs pass on the RTL of release 1.1 in Verilator
+(``--binary --timing``) and in the four-state simulator, with seeds 1 to 7 in
+both. The nine runs of release 1.0 run with the mask at 0 and needed no
+change beyond the read-back of CONFIG[23:20]. The times are wall-clock
+seconds for seed 1. The Verilator figures leave out its build, and the
+four-state figures include that simulator's own compile. The twelve runs
+together take about 6.8 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -220,51 +286,79 @@ The nine runs together take about 3.5 s in Verilator.
      - Symbols checked
      - Verilator (s)
      - Four-state (s)
+     - Result
    * - ``workload``
      - 39,546
      - 1,280
-     - 0.43
+     - 0.47
      - 0.9
+     - passes
    * - ``host``
      - 13,959
      - 240
      - 0.17
-     - 1.1
+     - 0.9
+     - passes
    * - ``framing``
      - 36,972
      - 1,265
-     - 0.42
-     - 1.5
+     - 0.27
+     - 0.8
+     - passes
    * - ``numerics``
      - 18,531
      - 576
-     - 0.25
-     - 1.2
+     - 0.20
+     - 1.0
+     - passes
    * - ``phase``
      - 22,195
      - 832
-     - 0.26
-     - 1.1
+     - 0.16
+     - 1.0
+     - passes
    * - ``reset_compute``
      - 25,890
      - 160
-     - 0.28
-     - 1.3
+     - 0.31
+     - 1.1
+     - passes
    * - ``reset_host``
      - 13,954
      - 112
-     - 0.15
-     - 0.8
+     - 0.20
+     - 0.7
+     - passes
    * - ``reset_both``
      - 23,826
      - 144
-     - 0.28
-     - 1.1
+     - 0.26
+     - 0.8
+     - passes
    * - ``drop_saturation``
      - 81,270
      - 300
-     - 1.12
-     - 1.4
+     - 1.82
+     - 1.5
+     - passes
+   * - ``mask_streams``
+     - 16,597
+     - 320
+     - 0.14
+     - 0.7
+     - passes
+   * - ``mask_apply_reset``
+     - 47,184
+     - 1,095
+     - 0.69
+     - 1.1
+     - passes
+   * - ``reset_after_handshake``
+     - 143,040
+     - 832
+     - 2.13
+     - 1.6
+     - passes
 
 The workload run measures the figures from the DUT's outputs.
 
@@ -284,10 +378,53 @@ The workload run measures the figures from the DUT's outputs.
 Most of the workload's cycles go to writing the 1,024 weight columns through
 the AHB port, which the bench must do before it can rely on any weight.
 
-The sign-off coverage check over the nine runs gives 100 % of lines (931)
-and of branches (498). The mutant check catches 29 of 30 mutants over all
-modules and 17 of 20 in control logic. Its four survivors are the clock
-gate enable, the two ``hold`` terms and ``energy_load`` described below.
+The sign-off coverage check over the nine runs of release 1.0 gave 100 % of
+lines (931) and of branches (498). The mutant check caught 29 of 30 mutants
+over all modules and 17 of 20 in control logic. Its four survivors are the
+clock gate enable, the two ``hold`` terms and ``energy_load`` described
+below.
+
+For release 1.1 we ran the sign-off design, bench, coverage and mutant
+checks once, with the bench as it stood before the three-cycle rule below
+was added. All four pass, and the twelve runs take 6.1 s of simulation in
+the bench check.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 54 s
+   PASS  coverage     3 of 3 items passed, 57 s
+   PASS  mutants      2 of 2 items passed, 254 s
+   SIGNOFF PARTIAL meq (not signed off): 4 passed; not run: lock, gatesim, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Lines covered
+     - 100 % (931)
+     - 100 % (937)
+   * - Branches covered
+     - 100 % (498)
+     - 100 % (500)
+   * - Mutants caught, all modules
+     - 29 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 17 of 20
+     - 17 of 20
+
+The check set ten drawn mutants aside by its own rule (idle RAM pins,
+unused reads, word order, scan mode) and drew others. Its survivors are the
+same four as for release 1.0: the clock gate enable in lane 1, the own
+reset term of ``hold`` in the compute side's and in the ``hclk`` side's
+handshake, and the reset value of ``energy_load``. After the run we
+tightened ``reset_after_handshake`` with the three-cycle rule, and the
+compute side's ``hold`` mutant, planted by hand, now fails it (see the
+list below). The sign-off check was not run again after that change, and
+the gate-level and planted-fault checks were not run for release 1.1.
 
 The first sign-off mutant check stopped before its first mutant: with no
 mutant on, five runs failed in Verilator on the netlist that the check builds
@@ -305,7 +442,16 @@ check passes. Its survivors, and what we did about them:
   power only, which no port shows.
 * ``~rst_n_q`` held at 0 in the ``hold`` term of either reset handshake
   differs from the design only in the first cycle of a reset, because the
-  reset also sets ``flag_wanted``.
+  reset also sets ``flag_wanted``. On the compute side it lets a captured
+  host write land in that cycle, one cycle after the last in which the
+  specification allows it. ``reset_after_handshake`` now requires a write
+  whose COMMIT ended three or fewer ``clk`` cycles before ``rst_n`` to be
+  reported dropped and not to land, and with this mutant planted by hand it
+  fails with seeds 1, 2, 4 and 7 in both simulators. On the ``hclk`` side
+  nothing can be sent in that cycle, because the data phase registers are
+  cleared by the pin and a queued request exists only while ``hold`` is
+  high anyway. Only a snapshot hand-over is then acknowledged a cycle early,
+  and the reset clears its data, so no port shows that mutant.
 * The reset value of the slicer's ``energy_load`` held at 1 loads the
   energy register once after reset, and that register is read only at the
   next block end, after it has been loaded again.
@@ -315,11 +461,167 @@ check passes. Its survivors, and what we did about them:
   write is pending and reads STATUS in the first cycle after it. With the
   fault planted by hand that read shows the pending bit and the run fails.
 
-Five planted faults (``tests/faults``) each make at least one run fail, and
-the sign-off faults check holds that.
+Seven planted faults (``tests/faults``) each make at least one run fail, and
+the sign-off faults check holds that. The two handshake faults added for
+release 1.1 were checked by hand, since the faults check was not run on this
+release. Each fails ``reset_after_handshake`` with seeds 1 to 7.
 
 The sign-off gate-level check passes every run on the synthesized and the
 final netlist, from three random start states and from all ones.
+
+Stream mask faults
+------------------
+
+Each of these faults was planted by hand in a copy of the RTL, and each made
+both ``mask_streams`` and ``mask_apply_reset`` fail in the four-state
+simulator. None of them is kept. A wrong error changes the weights and start
+phases that the next block uses, so most faults first show in the symbols of
+the block after the first block that they affect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failure in ``mask_streams``
+   * - Mask ignored in the slicer
+     - first symbol of block 1
+   * - Masked stream's symbols forced to zero
+     - first symbol of block 0
+   * - Mask bits taken in reverse stream order
+     - first symbol of block 1
+   * - Only the I error of a masked stream zeroed
+     - first symbol of block 1
+   * - Mask not cleared by ``hresetn``
+     - CONFIG read after power-up (unknown bits), and in
+       ``mask_apply_reset`` the CONFIG read after ``hresetn``
+   * - Mask left out of the holding copy
+     - first symbol of block 1
+   * - Mask loaded as soon as the request arrives, without waiting for an
+       idle cycle
+     - first symbol of block 1, after the APPLY arrived during the read-out
+       of block 0
+
+Second reset after a flag handshake
+-----------------------------------
+
+``reset_after_handshake`` resets one domain, lets it run for a few cycles
+and resets it again. For ``rst_n`` the compute flag falls two cycles after
+the first release, and the second reset starts 0 to 24 cycles after that,
+which covers the window in which the host side still shows its
+acknowledgement of the first flag. For ``hresetn`` the second reset starts 0
+to 10 ``hclk`` cycles after the host flag falls.
+
+In its first version all eleven ``hresetn`` points recovered, and four of
+the 25 ``rst_n`` points failed with seed 1 (four to seven with seeds 2 to 7)
+in both simulators. Every failing point was one of two cases in the
+accounting of a column write on the ``hclk`` side.
+
+* A COMMIT was lost without a report. The host side took the address phase
+  while it did not yet see the compute flag and ended it OKAY, and
+  ``compute_in_reset`` rose in the data phase. That cleared
+  ``weight_queued`` and ``weight_sent`` and blocked ``weight_send``, while
+  ``weight_dropped`` was set only from ``weight_pending``, which leaves out
+  a command in its data phase. With seed 1 the point with 9 cycles high and
+  a one-cycle second reset showed it: the compute flag fell in ``clk`` cycle
+  54,165, the second ``rst_n`` was sampled low in 54,172, and
+  ``compute_in_reset`` rose in the data phase near 54,181.
+* A served write was reported dropped. The compute side drove
+  ``host_write`` in the cycle in which ``rst_n`` was first sampled low, and
+  its acknowledge reached the host side in the same ``hclk`` cycle as the
+  compute flag. With seed 1, at 19 cycles high, ``host_write`` of bin 7,
+  column 3 was in ``clk`` cycle 81,389 and STATUS bit 4 was set at about
+  81,399.
+
+The first case is fixed in the RTL: ``weight_dropped`` is now also set from
+``command_weight`` (commit ``c03dee2``). The second cannot be fixed there.
+The compute side forces its acknowledge toggle to 0 one cycle after its
+flag rises, so with ``wt_req`` at 0 a forced acknowledge and a served one
+look the same to the host side, and taking both as served would lose a write
+without a report. The ordering table of :doc:`interface` now says that such
+a write is written and may still be reported dropped.
+
+The bench follows the new rows. A write that is not reported dropped must
+have landed, and one that is reported dropped may hold either value, which
+the next block decides (see the reference model above). Each COMMIT attempt
+is now followed at once by a STATUS read. If that read shows bit 2, or the
+COMMIT ended within three ``clk`` cycles before or after the reset began,
+the write cannot have been served, and it must be reported dropped and leave
+its column unchanged. A write needs four ``clk`` edges from the end of its
+COMMIT to land (two synchronizer stages, the capture and the write), which
+gives the three cycles. With seeds 1 to 7, 11 to 15 of the 25 ``rst_n``
+points fall under that rule, 9 to 11 writes are served without a report, and
+0 to 3 are reported dropped although they landed, all with the COMMIT four
+cycles before the reset.
+
+We also ran the run on the ``hclk`` side of release 1.0 (``meq_host.sv`` of
+commit ``b6f67d1`` with the rest of the current RTL, and the run's mask set
+to 0, since that host has no stream mask). It fails with every seed in both
+simulators, 2 to 5 points each, always on the unreported COMMIT and on no
+other check. With seed 1 the first failing point is the one with 2 cycles
+high and a 5-cycle second reset:
+
+.. code-block:: text
+
+   rst_n low again after 2 clk cycles high, for 5
+     COMMIT ended OKAY 15 clk cycles after the second reset began
+     write that met the reset: too late to be served, not reported dropped
+   ERROR cycle 35338: STATUS 00000008: COMMIT too late to be served before the compute reset, not reported dropped
+
+The run ends with 16 more ``rst_n`` points: 30 cycles low, then one cycle
+low after 2 to 17 cycles high, with STATUS read in every ``hclk`` cycle. The
+compute flag has fallen before the second reset, and the host side lowers
+its acknowledgement only after it has seen the flag low, so STATUS bit 2
+must read clear and then set again. We planted three faults in
+``meq_reset_handshake`` by hand and ran every run on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First version
+     - Now
+   * - Flag raised without waiting for the far acknowledgement to fall
+     - passes every run
+     - ``reset_after_handshake`` fails with seeds 1 to 7 (polled points,
+       "the second rst_n never showed in STATUS bit 2")
+   * - Far acknowledgement synchronizer reset by the own reset
+     - passes every run
+     - ``reset_after_handshake`` fails with seeds 1 to 7, as above
+   * - Acknowledgement raised in the same cycle as the own toggles clear
+     - passes every run
+     - passes every run
+
+In the first two a stale acknowledgement of the first flag ends the second
+handshake within two cycles of the release, and the host side does not see
+the one- or two-cycle flag. The first two faults are kept as planted faults.
+The third only moves the acknowledgement a cycle earlier. The acknowledgement
+and the toggles cross identical two-flop synchronizers, so in simulation
+without delays the far side still sees them change together, and no port
+shows the fault. With the first two faults planted in the ``hclk`` side's
+handshake alone, every run passes too, because the compute side sees even a
+one-cycle host flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reset_after_handshake``
+     - First version (RTL before ``c03dee2``)
+     - Now
+   * - Points
+     - 36
+     - 52
+   * - ``clk`` cycles, seed 1
+     - 100,415
+     - 143,040
+   * - Failing points, seed 1
+     - 4
+     - 0
+   * - Seeds passing, each simulator
+     - none
+     - 1 to 7
+   * - Handshake faults caught
+     - 0 of 3
+     - 2 of 3
 
 Readings of the specification
 -----------------------------
@@ -348,13 +650,31 @@ reading:
   judged in the first cycles after ``hresetn`` rises.
 * A dropped bit set by ``rst_n`` is cleared by an ``hresetn`` that overlaps
   it, so STATUS shows no dropped bit after both resets.
+* An automatic apply that is still in flight at a second ``rst_n`` may set
+  STATUS bit 3. The bench accepts either value there, because the reset
+  clears the copy in both cases.
+* A column write that meets ``hresetn`` may or may not land, without a
+  report, and the bench writes that column again before it is used.
+* A host write lands no earlier than the fourth ``clk`` edge after the end
+  of its COMMIT, from the crossing as the specification describes it. A
+  COMMIT that ends three or fewer cycles before ``rst_n`` is sampled low, or
+  up to three cycles after, is therefore still pending when the host side
+  sees the reset.
+* Rows of W are observed only through the outputs of later blocks, because
+  the bench does not look inside the design. A masked row that changed in
+  its low four bits alone would show only after a later update carries into
+  the combiner's upper 12 bits.
 
 What is not checked
 -------------------
 
-* A second reset that arrives within a few cycles of the end of an earlier
-  flag handshake. A flag raised without waiting for the far acknowledgement
-  to fall, planted by hand, passes every run.
+* A second reset of the other domain within a few cycles of the end of a
+  flag handshake. ``reset_after_handshake`` resets the same domain twice.
+* The ``hclk`` side's own flag handshake at a second ``hresetn``, and an
+  acknowledgement raised in the same cycle as the own toggles clear. Both
+  faults pass every run (see above).
+* The low four bits of a masked row in the weight store, which no output
+  shows at once (see the readings above).
 * Snapshots skipped because the previous hand-over had not finished, which
   needs block ends closer than any accepted starts can give.
 * The wrap of SNAP_BLOCKS and of the loop state modulo 2^48 over long runs.

@@ -252,7 +252,7 @@ index 094a9ed..9bf7897 100644
            end
          end
 diff --git a/tb/meq_tb.sv b/tb/meq_tb.sv
-index 76f4660..45579f4 100644
+index 76f4660..5699fe2 100644
 --- a/tb/meq_tb.sv
 +++ b/tb/meq_tb.sv
 @@ -76,6 +76,7 @@ module meq_tb;
@@ -280,7 +280,7 @@ index 76f4660..45579f4 100644
    int          next_readout = 0;
  
    // Framing
-@@ -195,6 +197,9 @@ module meq_tb;
+@@ -195,10 +197,21 @@ module meq_tb;
    } request_t;
  
    request_t    requests [$];
@@ -290,7 +290,44 @@ index 76f4660..45579f4 100644
    int          command_span = COMMAND_SPAN;
    int          weights_dropped = 0;
    int          configs_dropped = 0;
-@@ -298,6 +303,12 @@ module meq_tb;
+ 
++  // A column that may hold its old value or the value of a write reported dropped
++  request_t    candidate;
++  bit          candidate_open = 0;
++  meq_model    alternative;               // the model with the written value
++  int          alternative_block = -1;
++  int          alternative_choice = 0;    // 0 not yet told apart, 1 old value, 2 written value
++  logic [80:0] expected_alternative [longint];
++
+   // Snapshots that the host can see
+   typedef struct packed {
+     logic [31:0] blocks;
+@@ -257,13 +270,20 @@ module meq_tb;
+     requests.push_back(request);
+   endfunction
+ 
+-  function automatic void apply_request(request_t request);
++  function automatic void write_request(meq_model target, request_t request);
+     logic [31:0] stage [4];
++    for (int c = 0; c < 4; c++) begin
++      stage[c] = request.stage[32*c +: 32];
++    end
++    target.write_column(int'(request.bin), int'(request.antenna), stage);
++  endfunction
++
++  function automatic void apply_request(request_t request);
+     if (request.weight) begin
+-      for (int c = 0; c < 4; c++) begin
+-        stage[c] = request.stage[32*c +: 32];
++      if (candidate_open && request.bin == candidate.bin && request.antenna == candidate.antenna) begin
++        candidate_open = 0;
+       end
+-      model.write_column(int'(request.bin), int'(request.antenna), stage);
++      write_request(model, request);
+     end else begin
+       model_cfg = request.cfg;
+       cfg_valid = 1;
+@@ -298,6 +318,12 @@ module meq_tb;
          end else if (!requests[i].automatic_apply) begin
            configs_dropped++;
          end
@@ -303,15 +340,111 @@ index 76f4660..45579f4 100644
        end else begin
          fail($sformatf("test fault: reset at %0d while a request is served between %0d and %0d",
                         t, requests[i].earliest, requests[i].latest));
-@@ -339,6 +350,7 @@ module meq_tb;
+@@ -330,6 +356,64 @@ module meq_tb;
+     return 1;
+   endfunction
+ 
++  // TWO VALUES OF ONE COLUMN
++  // A write reported dropped may still have landed, so the column can hold
++  // either value. The next read-out is predicted for both, and its symbols
++  // must follow one of them throughout. That one is kept.
++  function automatic void close_alternative();
++    alternative = null;
++    alternative_block = -1;
++    alternative_choice = 0;
++    expected_alternative.delete();
++  endfunction
++
++  // Called after the model has run the block, with a copy taken before.
++  function automatic void open_alternative(int id, config_t cfg, meq_model start_state);
++    bit differs;
++    alternative = start_state;
++    write_request(alternative, candidate);
++    candidate_open = 0;
++    alternative.run_block(cfg);
++    differs = 0;
++    for (int k = 0; k < BINS; k++) begin
++      if (block_present[id][k] && alternative.block_symbols[k] != model.block_symbols[k]) begin
++        differs = 1;
++      end
++    end
++    if (!differs) begin
++      if (alternative.block_energy != model.block_energy || alternative.theta0 != model.theta0) begin
++        fail("test fault: the two values of a column give the same symbols but not the same snapshot");
++      end
++      model.forget_column(int'(candidate.bin), int'(candidate.antenna));
++      alternative = null;
++      return;
++    end
++    alternative_block = id;
++    alternative_choice = 0;
++    for (int k = 0; k < BINS; k++) begin
++      if (block_present[id][k]) begin
++        expected_alternative[block_start[id] + LATENCY + SLOT * k] = {(k == 0), alternative.block_symbols[k]};
++      end
++    end
++  endfunction
++
++  // The written value matched, so its model and snapshot take over.
++  function automatic void take_alternative();
++    int id;
++    id = alternative_block;
++    model = alternative;
++    block_energy[id] = model.block_energy;
++    for (int c = 0; c < 4; c++) begin
++      block_rows[id][c] = model.block_rows_changed[c];
++    end
++    foreach (snapshots[i]) begin
++      if (snapshots[i].end_cycle == block_start[id] + BUSY_END) begin
++        snapshots[i].energy = 32'(model.block_energy);
++        snapshots[i].phases = {model.theta0[3], model.theta0[2], model.theta0[1], model.theta0[0]};
++      end
++    end
++  endfunction
++
+   // COMPUTE DOMAIN
+ 
+   function automatic logic [15:0] saturate16(int value);
+@@ -339,6 +423,13 @@ module meq_tb;
    function automatic void compute_reset_edge(longint c);
      longint stale [$];
      settle_requests(c, 2);
 +    last_compute_reset = c;
++    if (alternative_block >= 0) begin
++      if (alternative_choice == 0) begin
++        model.forget_column(int'(candidate.bin), int'(candidate.antenna));
++      end
++      close_alternative();
++    end
      for (int id = 0; id < block_count; id++) begin
        if (block_live[id] && block_start[id] + BUSY_END >= c) begin
          if (block_done[id] && block_adapt[id]) begin
-@@ -449,6 +461,9 @@ module meq_tb;
+@@ -429,6 +520,7 @@ module meq_tb;
+ 
+   function automatic void start_readout(int id, longint c);
+     snapshot_t record;
++    meq_model  start_state;
+     resolve_requests(c);
+     if (!cfg_valid) begin
+       fail("model: read-out without a configuration");
+@@ -437,10 +529,16 @@ module meq_tb;
+       model.block_present[k] = block_present[id][k];
+       model.block_data[k] = block_data[id][k];
+     end
++    if (candidate_open) begin
++      start_state = new model;
++    end
+     model.run_block(model_cfg);
+     if (model.block_used_unknown) begin
+       fail($sformatf("test fault: block %0d reads weights that the bench never wrote", id));
+     end
++    if (candidate_open) begin
++      open_alternative(id, model_cfg, start_state);
++    end
+     for (int k = 0; k < BINS; k++) begin
+       if (block_present[id][k]) begin
+         expected[block_start[id] + LATENCY + SLOT * k] = {(k == 0), model.block_symbols[k]};
+@@ -449,6 +547,9 @@ module meq_tb;
      block_done[id] = 1;
      block_adapt[id] = model_cfg.config_word[16];
      block_energy[id] = model.block_energy;
@@ -321,7 +454,60 @@ index 76f4660..45579f4 100644
      blocks_read++;
      record = '0;
      record.blocks = 32'(blocks_read);
-@@ -591,6 +606,7 @@ module meq_tb;
+@@ -458,18 +559,52 @@ module meq_tb;
+     snapshots.push_back(record);
+   endfunction
+ 
++  // Picks the prediction to judge this symbol by, once the symbols have
++  // told the two values of the column apart.
++  function automatic logic [80:0] follow_alternative(logic [80:0] old_value, logic [80:0] written_value);
++    bit old_match;
++    bit written_match;
++    old_match = (sym_valid === 1'b1 && {sym_sob, sym_data} === old_value);
++    written_match = (sym_valid === 1'b1 && {sym_sob, sym_data} === written_value);
++    if (alternative_choice == 0 && old_match != written_match) begin
++      alternative_choice = old_match ? 1 : 2;
++      if (old_match) begin
++        $display("  column of the write reported dropped: old value");
++      end else begin
++        $display("  column of the write reported dropped: written value");
++      end
++      if (written_match) begin
++        take_alternative();
++      end
++    end
++    return (alternative_choice == 2) ? written_value : old_value;
++  endfunction
++
+   function automatic void check_outputs(longint c);
+     logic [80:0] want;
+     if (check_from < 0 || c < check_from || c <= skip_until) begin
+       if (expected.exists(c)) begin
+         expected.delete(c);
+       end
++      if (expected_alternative.exists(c)) begin
++        expected_alternative.delete(c);
++      end
+       return;
+     end
+     if (expected.exists(c)) begin
+       want = expected[c];
+       expected.delete(c);
+       symbols_checked++;
++      if (expected_alternative.exists(c)) begin
++        want = follow_alternative(want, expected_alternative[c]);
++        expected_alternative.delete(c);
++        if (expected_alternative.size() == 0) begin
++          if (alternative_choice == 0) begin
++            model.forget_column(int'(candidate.bin), int'(candidate.antenna));
++          end
++          close_alternative();
++        end
++      end
+       if (sym_valid !== 1'b1 || sym_sob !== want[80] || sym_data !== want[79:0]) begin
+         fail($sformatf("symbols: valid %b sob %b data %h, expected valid 1 sob %b data %h",
+                        sym_valid, sym_sob, sym_data, want[80], want[79:0]));
+@@ -591,6 +726,7 @@ module meq_tb;
    bit           bus_complete [int];
    logic [31:0]  bus_rdata [int];
    bit           bus_resp [int];
@@ -329,7 +515,7 @@ index 76f4660..45579f4 100644
    int           bus_waits [int];
    bit           bus_wait_resp [int];
    longint       bus_cycle [int];
-@@ -603,6 +619,7 @@ module meq_tb;
+@@ -603,6 +739,7 @@ module meq_tb;
      bus_complete[id] = 1;
      bus_rdata[id] = ahb_hrdata;
      bus_resp[id] = response;
@@ -337,7 +523,7 @@ index 76f4660..45579f4 100644
      bus_cycle[id] = cycle;
    endfunction
  
-@@ -680,6 +697,7 @@ module meq_tb;
+@@ -680,6 +817,7 @@ module meq_tb;
    // hresetn returns the host registers, and so the shadow, to zero.
    function automatic void host_reset_shadow(longint c);
      snapshot_t zero;
@@ -345,7 +531,7 @@ index 76f4660..45579f4 100644
      shadow_config = '0;
      shadow_loop = '0;
      shadow_slope01 = '0;
-@@ -693,7 +711,13 @@ module meq_tb;
+@@ -693,7 +831,13 @@ module meq_tb;
      zero.end_cycle = c;
      zero.sampled_low = 1;
      zero.sampled_high = 1;
@@ -360,7 +546,7 @@ index 76f4660..45579f4 100644
    endfunction
  
    function automatic void host_release(longint c);
-@@ -791,11 +815,21 @@ module meq_tb;
+@@ -791,11 +935,21 @@ module meq_tb;
      endfunction
  
      // Checks the response shape and keeps the register shadow of a completed transfer.
@@ -383,7 +569,7 @@ index 76f4660..45579f4 100644
        if (bus_resp[id] != expect_error) begin
          fail($sformatf("AHB %s 0x%02h size %0d: response %s, expected %s", request.write ? "write" : "read",
                         request.address, request.size, bus_resp[id] ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
-@@ -1198,8 +1232,8 @@ module meq_tb;
+@@ -1198,8 +1352,8 @@ module meq_tb;
      endtask
  
      // TESTS
@@ -394,7 +580,7 @@ index 76f4660..45579f4 100644
      endfunction
  
      function logic [31:0] loop_word(int kp, int ki);
-@@ -2110,6 +2144,398 @@ module meq_tb;
+@@ -2110,6 +2264,492 @@ module meq_tb;
        end
      endtask
  
@@ -650,8 +836,17 @@ index 76f4660..45579f4 100644
 +      requests = kept;
 +    endfunction
 +
-+    // The dropped bit must tell whether a write that met rst_n landed.
-+    task resolve_dropped_write(input int drops_before);
++    function string outcome(bit dropped);
++      return dropped ? "reported dropped" : "not reported dropped";
++    endfunction
++
++    // A write that met rst_n and is not reported dropped must have landed.
++    // One reported dropped may have landed too, if the compute side wrote it
++    // as its reset began, so either column value is accepted then. A COMMIT
++    // that ended too close to the reset, or right after which STATUS shows
++    // the compute domain in reset, came too late to be served. It must be
++    // reported dropped, and its column keeps the old value.
++    task resolve_dropped_write(input int drops_before, input bit commit_met_reset);
 +      logic [31:0] status;
 +      bit          dropped;
 +      ahb_read(ADDR_STATUS, status);
@@ -659,14 +854,27 @@ index 76f4660..45579f4 100644
 +      if (doubtful.size() > 1) begin
 +        fail("test fault: more than one column write met the second reset");
 +      end
++      if (commit_met_reset && doubtful.size() != 1) begin
++        fail("test fault: the COMMIT that met the reset is not among the doubtful writes");
++      end
 +      if (doubtful.size() == 1) begin
 +        if (weights_dropped != drops_before) begin
 +          fail("test fault: a dropped write and a doubtful one at one reset");
 +        end
-+        if (!dropped) begin
++        if (commit_met_reset) begin
++          $display("  write that met the reset: too late to be served, %s", outcome(dropped));
++          if (!dropped) begin
++            fail($sformatf("STATUS %h: COMMIT too late to be served before the compute reset, not reported dropped",
++                           status));
++          end
++        end else if (dropped) begin
++          $display("  write that met the reset: %s", outcome(dropped));
++          candidate = doubtful[0];
++          candidate_open = 1;
++        end else begin
++          $display("  write that met the reset: %s", outcome(dropped));
 +          apply_request(doubtful[0]);
 +        end
-+        $display("  write that met the reset: %s", dropped ? "reported dropped" : "served");
 +      end else if (dropped != (weights_dropped != drops_before)) begin
 +        fail($sformatf("STATUS %h: dropped bit %0d, but the bench has %0d dropped writes",
 +                       status, dropped, weights_dropped - drops_before));
@@ -674,6 +882,47 @@ index 76f4660..45579f4 100644
 +      doubtful.delete();
 +      ahb_write(ADDR_STATUS, 32'h18);
 +      ahb_expect(ADDR_STATUS, 32'h0, 32'h1F);
++    endtask
++
++    // The compute flag has fallen by the time the second reset begins, so
++    // the host side must show bit 2 clear and then set again. It cannot miss
++    // the gap, because it lowers its acknowledgement only after it has seen
++    // the flag low.
++    task poll_second_reset(input int high_cycles);
++      int          ids [$];
++      logic [31:0] status;
++      longint      first_release;
++      longint      second;
++      bit          seen_clear;
++      bit          seen_again;
++      pulse_compute_reset(30);
++      for (int i = 0; i < 48; i++) begin
++        ids.push_back(bus_submit(transfer(0, ADDR_STATUS, 32'h0, 3'd2)));
++      end
++      repeat (high_cycles) @(posedge clk);
++      pulse_compute_reset(1);
++      @(negedge clk);
++      first_release = rst_release_cycle;
++      second = last_compute_reset;
++      if (second - first_release < 2) begin
++        fail("test fault: second rst_n too close to the first for the compute flag to fall");
++      end
++      seen_clear = 0;
++      seen_again = 0;
++      foreach (ids[i]) begin
++        bus_result(ids[i], 0, status);
++        if (!status[2]) begin
++          seen_clear = 1;
++        end else if (seen_clear) begin
++          seen_again = 1;
++        end
++      end
++      if (bus_cycle[ids[ids.size() - 1]] < second + 40) begin
++        fail("test fault: STATUS polling ended too soon after the second reset");
++      end
++      if (!seen_again) begin
++        fail("the second rst_n never showed in STATUS bit 2");
++      end
 +    endtask
 +
 +    task test_reset_after_handshake();
@@ -687,6 +936,8 @@ index 76f4660..45579f4 100644
 +      int          drops_before;
 +      int          errors_before;
 +      bit          accepted;
++      bit          commit_met_reset;
++      logic [31:0] status;
 +      mask = 4'b0110;
 +      watchdog_limit = 400000;
 +      bring_up();
@@ -763,16 +1014,23 @@ index 76f4660..45579f4 100644
 +            repeat (d) @(posedge clk);
 +            pulse_compute_reset(length);
 +          end
++          // Each COMMIT is followed at once by a STATUS read, whose data
++          // phase is the cycle after the COMMIT's. Bit 2 set there means
++          // that the host side saw the compute reset before it could send
++          // the write.
 +          begin
 +            accepted = 0;
 +            for (int attempt = 0; attempt < 100 && !accepted; attempt++) begin
 +              ids[0] = bus_submit(transfer(1, ADDR_COMMIT, 32'h0, 3'd2));
++              ids[1] = bus_submit(transfer(0, ADDR_STATUS, 32'h0, 3'd2));
 +              bus_result(ids[0], 0, data, 1);
++              bus_result(ids[1], 0, status);
 +              accepted = !bus_resp[ids[0]];
 +            end
 +            if (!accepted) begin
 +              fail("COMMIT never accepted after the second reset");
 +            end
++            commit_met_reset = status[2];
 +          end
 +        join
 +
@@ -780,10 +1038,32 @@ index 76f4660..45579f4 100644
 +        // The wait lets the reset edge reach the bench's own record first.
 +        @(negedge clk);
 +        $display("  COMMIT ended OKAY %0d clk cycles after the second reset began", bus_cycle[ids[0]] - last_compute_reset);
++
++        // A write needs four clk edges from the end of its COMMIT to land:
++        // two synchronizer stages, the capture and the write. One that ends
++        // up to three cycles after the reset begins is still pending when
++        // the host side sees the reset.
++        if (bus_cycle[ids[0]] - last_compute_reset >= -3 && bus_cycle[ids[0]] - last_compute_reset <= 3) begin
++          commit_met_reset = 1;
++        end
 +        take_doubtful_writes(last_compute_reset + 60);
 +        wait_compute_ready();
-+        resolve_dropped_write(drops_before);
++        resolve_dropped_write(drops_before, commit_met_reset);
 +        recover_and_check((bin + 8) % 16, antenna, 0, shadow_config, bin, antenna);
++        expect_counters(1, 0, 0);
++        $display("  %s", (errors == errors_before) ? "recovered" : "FAILED");
++      end
++
++      // rst_n twice, with STATUS read in every hclk cycle. However short the
++      // second reset, the host side must show it.
++      for (int d = 1; d <= 16; d++) begin
++        $display("rst_n low again after %0d clk cycles high, for 1, STATUS read in every cycle", d + 1);
++        errors_before = errors;
++        poll_second_reset(d);
++        wait_compute_ready();
++        ahb_write(ADDR_STATUS, 32'h18);
++        ahb_expect(ADDR_STATUS, 32'h0, 32'h1F);
++        recover_and_check(d % 16, d % 4, 0, shadow_config, d % 16, d % 4);
 +        expect_counters(1, 0, 0);
 +        $display("  %s", (errors == errors_before) ? "recovered" : "FAILED");
 +      end
@@ -793,7 +1073,7 @@ index 76f4660..45579f4 100644
    endclass
  
    bench_host host;
-@@ -2137,14 +2563,17 @@ module meq_tb;
+@@ -2137,14 +2777,17 @@ module meq_tb;
        "reset_host":    host.test_reset_host();
        "reset_both":    host.test_reset_both();
        "drop_saturation": host.test_drop_saturation();
@@ -812,7 +1092,7 @@ index 76f4660..45579f4 100644
        $display("BENCH PASS");
      end else begin
        $display("BENCH FAIL (%0d errors)", errors);
-@@ -2154,10 +2583,8 @@ module meq_tb;
+@@ -2154,10 +2797,8 @@ module meq_tb;
  
    // WATCHDOG
    initial begin

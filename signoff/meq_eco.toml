@@ -77,12 +77,49 @@ from = ["u_link.snap_data"]
 to = ["u_host.snapshot"]
 reason = "the snapshot stays unchanged until its acknowledge, and the host side loads it only when the synchronized request toggle differs from its acknowledge"
 
+# PLANTED FAULTS
+# Each patch goes to the release's sources, which the build copies and
+# patches again, and must make some bench run fail.
+[[fault]]
+patch = "tests/faults/slicer_tie.patch"
+build = "make build/eco/src/patched"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/framing_window.patch"
+build = "make build/eco/src/patched"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/command_pending.patch"
+build = "make build/eco/src/patched"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/adapt_gate.patch"
+build = "make build/eco/src/patched"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/config_busy.patch"
+build = "make build/eco/src/patched"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/flag_no_wait.patch"
+build = "make build/eco/src/patched"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/far_seen_reset.patch"
+build = "make build/eco/src/patched"
+fails = "bench"
+
 # TARGETS OF THE ECO
-# Cells added and the fast-corner hold margin, both derived in
-# runs/07-eco-stream-mask.rst.
+# Cells added and the hold margin, both derived in runs/07-eco.rst.
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 250
 
 [[goal]]
 figure = "hold_slack_ns"
