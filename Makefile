@@ -12,7 +12,8 @@ stamp = scripts/stamp.sh $@ $(1)
 .PHONY: all synth floorplan place equiv sim sim-verilator lint early clean FORCE \
   scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci signoff check-cases \
   route gds views check-views pictures signoff-layout signoff-timing scan-enable-report \
-  eco-views eco-check-views eco-route-logs eco-sim
+  eco-views eco-check-views eco-route-logs eco-sim eco-pictures eco-own-checks \
+  eco-scan-sim eco-xprop eco-slvt eco-clock-tree eco-bench-figures eco-lef-pins eco-scan-enable-report
 
 all: lint place equiv sim sim-verilator
 
@@ -205,6 +206,7 @@ check-cases:
 	@$(call expect_fail,$(call check_logs,tests/cases/check_logs/unmatched.log),flow_logs)
 	@$(call expect_fail,python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_shift_sim/broken_chains.v --chains tests/cases/scan_shift_sim/broken_chains.tsv $(addprefix --liberty ,$(CELL_LIBS)) --work build/cases/scan -- $(call simulator_command,build/cases/scan/files.f,meq_scan_tb),scan_shift)
 	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/session.rpt --interface tests/cases/check_views/interface.rst,views)
+	@$(call expect_fail,python3 scripts/compare_lef_pins.py tests/cases/compare_lef_pins/reference.lef tests/cases/compare_lef_pins/moved_pin.lef,lef_pins)
 	@$(call expect_fail,python3 scripts/xprop_sim.py --design tests/cases/xprop_sim/design.json --work build/cases/xprop -- $(call simulator_command,build/cases/xprop/files.f,meq_xprop_tb),xprop)
 
 # RELEASE 1.1 ECO
@@ -247,9 +249,18 @@ $(ECO)/verilator/%.passed: $(ECO)/verilator/meq_tb
 
 eco-sim: $(ECO_TESTS:%=$(ECO)/sim/%.passed) $(ECO_TESTS:%=$(ECO)/verilator/%.passed)
 
-$(ECO)/synth/meq.v: $(ECO)/src/patched tools/synth.tcl tools/meq.mk constraints/meq_func.sdc
+# The release's synthesis is run again to record how it built its operators,
+# and must give the release's netlist byte for byte. The patched RTL is then
+# built like it, so that the unchanged logic keeps its structure and the
+# equivalence proof against the ECO's layout stays within reach.
+$(ECO)/release_synth/choices.txt: build/synth/meq.v $(SYNTH_ECO_FILES)
+	mkdir -p $(ECO)/release_synth
+	$(call synthesize_recorded,$@,$(ECO)/release_synth,constraints/meq_func.sdc,$(RTL))
+	cmp $(ECO)/release_synth/meq.v build/synth/meq.v
+
+$(ECO)/synth/meq.v: $(ECO)/src/patched $(ECO)/release_synth/choices.txt constraints/meq_func.sdc
 	mkdir -p $(ECO)/synth
-	$(call synthesize,$(ECO)/synth,constraints/meq_func.sdc,$(ECO_RTL))
+	$(call synthesize_like,$(ECO)/release_synth/choices.txt,$(ECO)/synth,constraints/meq_func.sdc,$(ECO_RTL))
 
 $(STAMPS)/eco_edit.sum: build/layout/eco.odb FORCE
 	@$(call stamp,build/layout/eco.def build/layout/cts_scan_chains.tsv eco/edit.tcl $(ECO_FILES))
@@ -258,20 +269,27 @@ $(ECO)/layout/edit.odb: $(STAMPS)/eco_edit.sum
 	mkdir -p $(ECO)/layout
 	MEQ_LAYOUT_DIR=$(ECO)/layout $(call route,eco/edit.tcl,$(ECO)/layout/edit.log)
 
-$(ECO)/layout/edit.def $(ECO)/layout/scan_chains.tsv: $(ECO)/layout/edit.odb
+$(ECO)/layout/edit.def $(ECO)/layout/scan_chains.tsv: $(ECO)/layout/edit.odb ;
 
 # Sign-off's extraction of the edited layout, which the hold stage reads.
-$(ECO)/rc/done: $(ECO)/layout/edit.def
+$(STAMPS)/eco_rc.sum: $(ECO)/layout/edit.odb FORCE
+	@$(call stamp,$(ECO)/layout/edit.def signoff/meq_eco.toml)
+
+$(ECO)/rc/done: $(STAMPS)/eco_rc.sum
 	signoff run signoff/meq_eco.toml -D layout=edit --only parasitics --out $(ECO)/rc
 	touch $@
 
 $(STAMPS)/eco_hold.sum: $(ECO)/rc/done FORCE
-	@$(call stamp,$(ECO)/layout/edit.def eco/hold.tcl $(ECO_FILES))
+	@$(call stamp,$(ECO)/layout/edit.def $(ECO)/rc/parasitics/SS.spef $(ECO)/rc/parasitics/FF.spef \
+	  eco/hold.tcl $(ECO_FILES))
 
 $(ECO)/layout/eco.odb: $(STAMPS)/eco_hold.sum
 	MEQ_LAYOUT_DIR=$(ECO)/layout $(call route,eco/hold.tcl,$(ECO)/layout/hold.log)
 
-$(ECO)/layout/final.odb: $(ECO)/layout/eco.odb flow/final.tcl
+$(STAMPS)/eco_final.sum: $(ECO)/layout/eco.odb FORCE
+	@$(call stamp,$(ECO)/layout/eco.def flow/final.tcl flow/settings.tcl $(ROUTER_FILES))
+
+$(ECO)/layout/final.odb: $(STAMPS)/eco_final.sum
 	MEQ_LAYOUT_DIR=$(ECO)/layout $(call route,flow/final.tcl,$(ECO)/layout/final.log)
 
 $(ECO)/layout/final.def $(ECO)/layout/final.v $(ECO)/layout/final.spef $(ECO)/layout/clock_tree.rpt: \
@@ -300,6 +318,41 @@ eco-check-views: eco-views
 	$(call check_logs,$(ECO)/layout/check_views.log)
 	python3 scripts/check_views.py --report $(ECO)/layout/check_views.rpt
 
+$(ECO)/layout/eco.png: $(ECO)/layout/final.odb eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen MEQ_LAYOUT_DIR=$(ECO)/layout openroad -exit -no_init eco/picture.tcl > $(ECO)/layout/eco_picture.log 2>&1
+
+eco-pictures: $(ECO)/layout/final.png $(ECO)/layout/eco.png
+
+# OWN CHECKS OF THE ECO
+eco-scan-sim: $(ECO)/layout/final.v $(ECO)/layout/scan_chains.tsv
+	python3 scripts/scan_shift_sim.py --netlist $(ECO)/layout/final.v --chains $(ECO)/layout/scan_chains.tsv \
+	  $(addprefix --model ,$(wildcard tb/models/fakeram*.sv)) $(addprefix --liberty ,$(CELL_LIBS)) \
+	  --work $(ECO)/checks/scan -- $(call simulator_command,$(ECO)/checks/scan/files.f,meq_scan_tb)
+
+eco-xprop: $(ECO)/src/patched
+	python3 scripts/xprop_sim.py --design eco/design.json --work $(ECO)/checks/xprop -- \
+	  $(call simulator_command,$(ECO)/checks/xprop/files.f,meq_xprop_tb)
+
+eco-slvt: $(ECO)/layout/final.def
+	python3 scripts/check_slvt.py $< --macro fakeram7_256x32 --macro fakeram_256x128
+
+eco-clock-tree: $(ECO)/layout/clock_tree.rpt
+	python3 scripts/check_clock_tree.py $<
+
+eco-bench-figures: $(ECO)/sim/workload.passed
+	python3 scripts/check_bench_figures.py $(ECO)/sim/workload.log
+
+# The top keeps its floorplan, so the ECO's pins must equal release 1.0's.
+eco-lef-pins: build/layout/meq.lef $(ECO)/layout/meq.lef
+	python3 scripts/compare_lef_pins.py build/layout/meq.lef $(ECO)/layout/meq.lef
+
+eco-own-checks: eco-scan-sim eco-xprop eco-slvt eco-clock-tree eco-bench-figures eco-check-views eco-lef-pins
+
+$(ECO)/layout/scan_enable_%.rpt: $(ECO)/layout/final.odb $(ECO)/layout/final.spef scripts/report_scan_enable.tcl
+	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_CORNER=$* $(call route,scripts/report_scan_enable.tcl,$(ECO)/layout/scan_enable_$*.log)
+
+eco-scan-enable-report: $(ECO)/layout/scan_enable_ss.rpt $(ECO)/layout/scan_enable_ff.rpt
+
 eco-route-logs: $(ECO)/layout/final.odb
 	$(call check_logs,$(ECO)/layout/edit.log $(ECO)/layout/hold.log $(ECO)/layout/final.log)
 
@@ -309,11 +362,18 @@ eco-route-logs: $(ECO)/layout/final.odb
 # Give SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: views pictures route-logs
-	signoff run signoff/meq.toml $(SIGNOFF_FLAGS)
+# Release 1.0 and the ECO are signed off one after the other. A failure of
+# one does not stop the other, and the target fails if either did.
+signoff: views pictures route-logs eco-views eco-pictures eco-route-logs
+	status=0; \
+	signoff run signoff/meq.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks SCAN_NETLIST=build/layout/final.v SCAN_CHAINS=build/layout/cts_scan_chains.tsv \
-	  FINAL_DEF=build/layout/final.def
-	python3 scripts/check_floorplan.py --def build/layout/final.def
+	  FINAL_DEF=build/layout/final.def || status=1; \
+	python3 scripts/check_floorplan.py --def build/layout/final.def || status=1; \
+	signoff run signoff/meq_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	python3 scripts/check_floorplan.py --def $(ECO)/layout/final.def || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:

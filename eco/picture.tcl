@@ -10,8 +10,8 @@ foreach master $macro_masters {
 read_def $layout_dir/final.def
 
 # CELLS OF THE ECO
-# The logic of the stream mask in one colour and the hold cells in another,
-# on the routed layout without its wires.
+# The logic of the edit in one colour and the hold cells in another, over
+# the macros alone. The cells of release 1.0 and the wires are hidden.
 set commands {}
 foreach {stage group} {edit 0 hold 1} {
   set channel [open $layout_dir/${stage}_cells.txt]
@@ -28,6 +28,7 @@ gui::show [join [concat [list \
   {gui::set_display_controls "Nets/Power" visible false} \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Instances/Physical/*" visible false} \
+  {gui::set_display_controls "Instances/StdCells/*" visible false} \
   {gui::set_display_controls "Misc/Scale bar" visible true}] \
   $commands \
   [list {gui::fit} "save_image -resolution 0.1 $image"]] "\n"] false

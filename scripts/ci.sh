@@ -29,6 +29,13 @@ step floorplan python3 scripts/check_floorplan.py --def build/layout/repair.def
 step equivalence make equiv
 step early make early
 step xprop make xprop
+
+# Release 1.1: the patched sources, their bench in sign-off and the
+# four-state check.
+eco_checks=${ECO_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
+step eco-sources make build/eco/src/patched
+step eco-signoff signoff run signoff/meq_eco.toml --only "$eco_checks" --out build/signoff-ci-eco
+step eco-xprop make eco-xprop
 step check-cases make check-cases
 
 if [ $failed -gt 0 ]; then
