@@ -4,8 +4,45 @@ Integration notes
 These notes are for placing ``meq`` in the modem top. The ports and
 registers are in :doc:`interface`, the floorplan in :doc:`floorplan`.
 
-Hand-off views
---------------
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0's routed layout, so the outline, the
+pins, their order and the place of every cell of 1.0 stay as they were, and
+the top keeps its floorplan. ``make eco-lef-pins`` holds the pins of its LEF
+to those of release 1.0, shape for shape. For the top it changes three
+things:
+
+* CONFIG[23:20] is the stream mask (:doc:`interface`). With the mask at 0
+  the block behaves as release 1.0.
+* A COMMIT whose data phase meets the start of a compute reset is reported
+  dropped in STATUS bit 4. Release 1.0 lost such a write without a report.
+  A column written in the very cycle in which the compute reset begins can
+  also be reported dropped, and the host then writes it again.
+* Hold at FF is at least 6 ps inside the block in both modes (below).
+
+The views of release 1.1 are built by ``make eco-views`` into
+``build/eco/layout/`` and read back by ``make eco-check-views`` as those of
+release 1.0 are.
+
+Hold margin for flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top cannot repair hold inside a hard macro, so the block keeps the
+margin that flat timing takes from it. On this kit a block timed flat inside
+a top has read hold 4 to 6 ps worse than the block timed alone, from the
+extraction of the nets that cross its edge and from the top's clock tree
+(sign-off command's notes, closing, section asap7 at 20,000 cells and more).
+We take the worst of that, 6 ps, as the block's hold target at FF in both
+modes. The ECO's hold stage pads to 7 ps, the extra 1 ps for the wires of
+its own hold cells, whose parasitics it can only estimate before they are
+routed. It chooses the ends on sign-off's own parasitics, because on
+release 1.0 the router's extraction read hold 2.6 ps more hopeful than
+sign-off on the same layout, since its extraction holds 7.4% more
+capacitance (see Read-back against sign-off). The worst hold ends are at the data inputs of
+the weight SRAMs, whose timing view is typical only, so their slack is an
+estimate.
+
 
 ``make views`` writes every view into ``build/layout/`` from a clean
 checkout, and ``make check-views`` reads them back as the top will. The ten
@@ -270,26 +307,44 @@ arrival carries the late 5% and the earliest the early 5%. The script fails
 when a file cannot be read or when it finds no enable pin, or one that
 ``scan_en`` does not reach.
 
-The figures below come from release 1.0's layout (commit b6f67d1) and its
-``final.spef``. Arrivals count from the edge at the input of the driving
-BUFx2, so they include its delay.
+The figures below come from the routed layouts of release 1.0 (commit
+b6f67d1) and of release 1.1's ECO, each with its ``final.spef``
+(``make scan-enable-report`` and ``make eco-scan-enable-report``). Arrivals
+count from the edge at the input of the driving BUFx2, so they include its
+delay. The ECO adds the enable pins of its 12 flip-flops to existing
+buffers of the tree.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Release
+     - Corner
      - Pins
      - Latest arrival (ps)
      - Earliest arrival (ps)
      - Worst transition (ps)
-   * - SS
+   * - 1.0
+     - SS
      - 8,678
      - 1,263.2
      - 107.0
      - 158.1
-   * - FF
+   * - 1.0
+     - FF
      - 8,678
      - 705.8
+     - 65.8
+     - 94.9
+   * - 1.1
+     - SS
+     - 8,690
+     - 1,264.1
+     - 107.0
+     - 158.1
+   * - 1.1
+     - FF
+     - 8,690
+     - 706.2
      - 65.8
      - 94.9
 
@@ -320,13 +375,14 @@ Open items
 * The SRAM macros have a typical timing view only, used at every corner with
   a 10% derate, and no layout. Paths through them, the power and the IR drop
   are estimates, and the GDS holds empty cells for them.
-* Hold at FF has 2.4 ps of slack in the block (runs/05), on the data input
-  of a weight macro. A top that times the block flat should expect hold a
-  few picoseconds worse than the block alone and leave that margin.
+* Release 1.0 has 2.4 ps of hold slack at FF (runs/05), on the data input
+  of a weight macro. A top that times it flat should expect hold a few
+  picoseconds worse than the block alone, and should take release 1.1,
+  which keeps 6 ps.
 * Only L = 4 is built. The cell counts at L = 3 and 6 were not taken.
-* A second reset within a few cycles of the end of an earlier flag handshake
-  can let an already-seen request be served, as the specification says. No
-  test covers it.
+* Release 1.0 loses a COMMIT whose data phase meets the start of a compute
+  reset, without a report (``test=reset_after_handshake``). Release 1.1
+  reports it dropped.
 * Four mutants survive the testbench, as :doc:`verification` explains: a
   clock gate enable held at 1 (power only), two redundant reset terms and a
   reset value that only the first cycle after a reset shows.
