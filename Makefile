@@ -13,7 +13,7 @@ stamp = scripts/stamp.sh $@ $(1)
   scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci signoff check-cases \
   route gds views check-views pictures signoff-layout signoff-timing scan-enable-report \
   eco-views eco-check-views eco-route-logs eco-sim eco-pictures eco-own-checks \
-  eco-scan-sim eco-xprop eco-slvt eco-clock-tree eco-bench-figures eco-lef-pins eco-scan-enable-report
+  eco-scan-sim eco-xprop eco-slvt eco-clock-tree eco-bench-figures eco-lef-pins eco-scan-enable-report eco-lane-cones
 
 all: lint place equiv sim sim-verilator
 
@@ -206,6 +206,7 @@ check-cases:
 	@$(call expect_fail,$(call check_logs,tests/cases/check_logs/unmatched.log),flow_logs)
 	@$(call expect_fail,python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_shift_sim/broken_chains.v --chains tests/cases/scan_shift_sim/broken_chains.tsv $(addprefix --liberty ,$(CELL_LIBS)) --work build/cases/scan -- $(call simulator_command,build/cases/scan/files.f,meq_scan_tb),scan_shift)
 	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/session.rpt --interface tests/cases/check_views/interface.rst,views)
+	@$(call expect_fail,python3 scripts/compare_cones.py tests/cases/compare_cones/reference.v tests/cases/compare_cones/changed_gate.v 'u_lane.update*',cones)
 	@$(call expect_fail,python3 scripts/compare_lef_pins.py tests/cases/compare_lef_pins/reference.lef tests/cases/compare_lef_pins/moved_pin.lef,lef_pins)
 	@$(call expect_fail,python3 scripts/xprop_sim.py --design tests/cases/xprop_sim/design.json --work build/cases/xprop -- $(call simulator_command,build/cases/xprop/files.f,meq_xprop_tb),xprop)
 
@@ -346,7 +347,14 @@ eco-bench-figures: $(ECO)/sim/workload.passed
 eco-lef-pins: build/layout/meq.lef $(ECO)/layout/meq.lef
 	python3 scripts/compare_lef_pins.py build/layout/meq.lef $(ECO)/layout/meq.lef
 
-eco-own-checks: eco-scan-sim eco-xprop eco-slvt eco-clock-tree eco-bench-figures eco-check-views eco-lef-pins
+# The lanes are untouched by the ECO, so every lane register must keep release
+# 1.0's fan-in cone, cell for cell (buffers and delay cells aside). Release
+# 1.0's sign-off proved those cones against its synthesis.
+eco-lane-cones: build/layout/final.v $(ECO)/layout/final.v
+	python3 scripts/compare_cones.py build/layout/final.v $(ECO)/layout/final.v 'g_lane*'
+
+eco-own-checks: eco-scan-sim eco-xprop eco-slvt eco-clock-tree eco-bench-figures eco-check-views eco-lef-pins \
+  eco-lane-cones
 
 $(ECO)/layout/scan_enable_%.rpt: $(ECO)/layout/final.odb $(ECO)/layout/final.spef scripts/report_scan_enable.tcl
 	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_CORNER=$* $(call route,scripts/report_scan_enable.tcl,$(ECO)/layout/scan_enable_$*.log)
