@@ -174,8 +174,9 @@ had no part in it and had only the requirements, the specification and the
 RTL change. The reviewer worked the mask through the packing and crossing,
 the read-back, applies swept across a block boundary, each reset alone, the
 update arithmetic at every mu and a randomized regression, and found the two
-faults M1 and M2. E1 to E5 are the findings of the release review of 1.0
-that the ECO had to meet.
+faults M1 and M2. M3 and M4 came from the bench run that puts a second
+reset right after a flag handshake, an open item of release 1.0. E1 to E5
+are the findings of the release review of 1.0 that the ECO had to meet.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +201,27 @@ that the ECO had to meet.
        D_a is 0 while the loop keeps turning by I_a.
      - low
      - The specification now says so under Phase detector and loop filter.
-     - ``test=mask_all``
+     - ``test=mask_streams`` (the block with all four masked)
+   * - M3
+     - A COMMIT whose data phase meets the first cycle in which the hclk side
+       sees the compute domain in reset is neither sent nor reported, so the
+       column is lost without a trace. Release 1.0 fails so in 2 to 5 of the
+       run's 52 points per seed.
+     - medium
+     - The dropped bit also counts a COMMIT in its data phase (RTL fix in
+       ``eco/release_1_1.patch``).
+     - ``test=reset_after_handshake``
+   * - M4
+     - A column written in the very cycle in which the compute reset begins
+       is reported dropped, because its acknowledge reaches the hclk side
+       with the compute flag. When the request toggle is 0, the acknowledge
+       that the reset forces to 0 looks the same, so the RTL cannot tell
+       the two apart without losing a write silently.
+     - low
+     - No RTL change. The interface now says that such a write is written
+       and may still be reported dropped, and that writing it again is
+       harmless.
+     - ``test=reset_after_handshake`` (either column value after a report)
    * - E1
      - The error leaves the slicer as one bus tagged with its stream, and E
        is squared from that bus. A mask applied at the update, the detector
@@ -208,7 +229,7 @@ that the ECO had to meet.
      - medium
      - The mask is applied once, where the error register loads, with the
        stream tag of the same stage.
-     - ``test=mask_one``, ``test=mask_three``
+     - ``test=mask_streams``, ``test=mask_apply_reset``
    * - E2
      - The router read hold 2.6 ps more hopeful than sign-off on the same
        layout, so a margin chosen on its figures can leave ends under it.
@@ -216,7 +237,7 @@ that the ECO had to meet.
      - The ECO's hold stage times the edited layout on sign-off's own
        parasitics, one file a corner, and pads only the ends under its
        target.
-     - ECO sign-off, ``runs/07-eco-stream-mask.rst``
+     - ECO sign-off, ``runs/07-eco.rst``
    * - E3
      - Release 1.0's final database is filled, so an edit finds no free
        site.
