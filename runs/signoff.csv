@@ -14,3 +14,18 @@ meq,setup_slack_ns,0.026099
 meq,synth_cells,47650
 meq,timed_endpoints,36484
 meq,wire_length_um,514316
+meq_eco,bench_bin_cycles,4
+meq_eco,bench_latency_cycles,1076
+meq_eco,cell_area_um2,8090.69
+meq_eco,core_area_um2,28975.9
+meq_eco,die_area_um2,30554.3
+meq_eco,excepted_endpoints,866
+meq_eco,exceptions,4
+meq_eco,hold_slack_ns,0.007
+meq_eco,max_delays_ns,0.941
+meq_eco,period_ns,0.941
+meq_eco,power_mw,56.4888
+meq_eco,setup_slack_ns,0.026099
+meq_eco,synth_cells,47581
+meq_eco,timed_endpoints,36532
+meq_eco,wire_length_um,516010
