@@ -13,7 +13,7 @@ stamp = scripts/stamp.sh $@ $(1)
   scan-sim xprop slvt clock-tree bench-figures own-checks flow-logs route-logs ci signoff check-cases \
   route gds views check-views pictures signoff-layout signoff-timing scan-enable-report \
   eco-views eco-check-views eco-route-logs eco-sim eco-pictures eco-own-checks \
-  eco-scan-sim eco-xprop eco-slvt eco-clock-tree eco-bench-figures eco-lef-pins eco-scan-enable-report eco-lane-cones
+  eco-scan-sim eco-xprop eco-slvt eco-clock-tree eco-bench-figures eco-lef-pins eco-scan-enable-report eco-lane-cones doc-images
 
 all: lint place equiv sim sim-verilator
 
@@ -324,6 +324,13 @@ $(ECO)/layout/eco.png: $(ECO)/layout/final.odb eco/picture.tcl
 
 eco-pictures: $(ECO)/layout/final.png $(ECO)/layout/eco.png
 
+# PICTURES FOR THE DOCUMENTS
+# Scaled and cut to 32 colours with ImageMagick, so that the committed files
+# stay small. Run by hand after a layout change, and commit the result.
+doc-images: build/layout/final.png $(ECO)/layout/eco.png
+	convert build/layout/final.png -resize 900x -colors 32 doc/images/layout.png
+	convert $(ECO)/layout/eco.png -resize 50% -colors 32 doc/images/eco.png
+
 # OWN CHECKS OF THE ECO
 eco-scan-sim: $(ECO)/layout/final.v $(ECO)/layout/scan_chains.tsv
 	python3 scripts/scan_shift_sim.py --netlist $(ECO)/layout/final.v --chains $(ECO)/layout/scan_chains.tsv \
@@ -372,7 +379,7 @@ SIGNOFF_FLAGS ?=
 
 # Release 1.0 and the ECO are signed off one after the other. A failure of
 # one does not stop the other, and the target fails if either did.
-signoff: views pictures route-logs eco-views eco-pictures eco-route-logs
+signoff: views pictures route-logs $(ECO)/synth/meq.v eco-views eco-pictures eco-route-logs
 	status=0; \
 	signoff run signoff/meq.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks SCAN_NETLIST=build/layout/final.v SCAN_CHAINS=build/layout/cts_scan_chains.tsv \
