@@ -379,6 +379,10 @@ Open items
   of a weight macro. A top that times it flat should expect hold a few
   picoseconds worse than the block alone, and should take release 1.1,
   which keeps 6 ps.
+* Release 1.1 is not signed off: sign-off's equivalence check leaves 72
+  registers of lane 0's weight-update products undecided
+  (``signoff/pending``, runs/07). The ECO does not touch the lanes, and an
+  own check finds every lane register's cone equal to release 1.0's.
 * Only L = 4 is built. The cell counts at L = 3 and 6 were not taken.
 * Release 1.0 loses a COMMIT whose data phase meets the start of a compute
   reset, without a report (``test=reset_after_handshake``). Release 1.1

@@ -384,18 +384,17 @@ over all modules and 17 of 20 in control logic. Its four survivors are the
 clock gate enable, the two ``hold`` terms and ``energy_load`` described
 below.
 
-For release 1.1 we ran the sign-off design, bench, coverage and mutant
-checks once, with the bench as it stood before the three-cycle rule below
-was added. All four pass, and the twelve runs take 6.1 s of simulation in
-the bench check.
+For release 1.1 the ECO's own sign-off (``signoff/meq_eco.toml``) runs the
+twelve runs on the patched sources. Its run with ``--record`` of runs/07
+(commit e5b16e9) gave:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 11 s
-   PASS  bench        16 of 16 items passed, 54 s
-   PASS  coverage     3 of 3 items passed, 57 s
-   PASS  mutants      2 of 2 items passed, 254 s
-   SIGNOFF PARTIAL meq (not signed off): 4 passed; not run: lock, gatesim, ...
+   PASS  bench        16 of 16 items passed, 141 s
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed, 616 s
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       7 of 7 items passed, 138 s
 
 .. list-table::
    :header-rows: 1
@@ -414,17 +413,16 @@ the bench check.
      - 29 of 30
    * - Mutants caught, control logic
      - 17 of 20
-     - 17 of 20
+     - 18 of 20
 
 The check set ten drawn mutants aside by its own rule (idle RAM pins,
-unused reads, word order, scan mode) and drew others. Its survivors are the
-same four as for release 1.0: the clock gate enable in lane 1, the own
-reset term of ``hold`` in the compute side's and in the ``hclk`` side's
-handshake, and the reset value of ``energy_load``. After the run we
-tightened ``reset_after_handshake`` with the three-cycle rule, and the
-compute side's ``hold`` mutant, planted by hand, now fails it (see the
-list below). The sign-off check was not run again after that change, and
-the gate-level and planted-fault checks were not run for release 1.1.
+unused reads, word order, scan mode) and drew others. Release 1.1 has three
+of release 1.0's four survivors: the clock gate enable in lane 1, the own
+reset term of ``hold`` in the ``hclk`` side's handshake, and the reset value
+of ``energy_load``. The same term in the compute side's handshake is now
+caught by ``reset_after_handshake`` and its three-cycle rule (see the list
+below). The gate-level check passes every run on the synthesized and the
+final netlist of the ECO.
 
 The first sign-off mutant check stopped before its first mutant: with no
 mutant on, five runs failed in Verilator on the netlist that the check builds
@@ -461,10 +459,10 @@ check passes. Its survivors, and what we did about them:
   write is pending and reads STATUS in the first cycle after it. With the
   fault planted by hand that read shows the pending bit and the run fails.
 
-Seven planted faults (``tests/faults``) each make at least one run fail, and
-the sign-off faults check holds that. The two handshake faults added for
-release 1.1 were checked by hand, since the faults check was not run on this
-release. Each fails ``reset_after_handshake`` with seeds 1 to 7.
+Seven planted faults (``tests/faults``) each make at least one run fail in
+release 1.1, and the ECO's sign-off faults check holds that. The two
+handshake faults added for release 1.1 fail ``reset_after_handshake``, with
+seeds 1 to 7 when planted by hand. Release 1.0's faults check keeps its five.
 
 The sign-off gate-level check passes every run on the synthesized and the
 final netlist, from three random start states and from all ones.
@@ -533,7 +531,7 @@ accounting of a column write on the ``hclk`` side.
   81,399.
 
 The first case is fixed in the RTL: ``weight_dropped`` is now also set from
-``command_weight`` (commit ``c03dee2``). The second cannot be fixed there.
+``command_weight`` (in ``eco/release_1_1.patch``). The second cannot be fixed there.
 The compute side forces its acknowledge toggle to 0 one cycle after its
 flag rises, so with ``wt_req`` at 0 a forced acknowledge and a served one
 look the same to the host side, and taking both as served would lose a write
@@ -605,7 +603,7 @@ one-cycle host flag.
    :header-rows: 1
 
    * - ``reset_after_handshake``
-     - First version (RTL before ``c03dee2``)
+     - First version (RTL before that fix)
      - Now
    * - Points
      - 36
