@@ -73,9 +73,9 @@ What the ECO did
      - 66
      - 12 SDFHx1 (CONFIG[23:20], ``cfg_hold[92:89]``, ``cfg[92:89]``), 20
        AND2 error gates, the mask select (2 AO22x1, 2 AO22x2, 2 inverters),
-       the host's write, read-back and reset logic (AND5, 2 AND2, 7
-       inverters, 4 AOI22, 8 NOR2, 4 AO21) and the weight-write report
-       (NOR3, OR2)
+       the host's write, read-back and reset logic and the working copy's
+       reset (AND5, 2 AND2, 7 inverters, 4 AOI22, 8 NOR2, 4 AO21) and the
+       weight-write report (NOR3, OR2)
    * - Hold
      - 116
      - 112 HB1xp67 and 4 HB2xp67 on the 123 ends that sign-off's parasitics
@@ -85,8 +85,9 @@ What the ECO did
      - none of release 1.0's cells moved, resized or removed; 368 nets
        rerouted
 
-The edit left hold at -7.2 ps at FF on sign-off's parasitics (hold stage
-log, before repair):
+The edit left hold at -7.2 ps at FF on sign-off's parasitics (the hold
+stage's log before repair, and a report of the edited layout on the same
+files):
 
 .. code-block:: text
 
