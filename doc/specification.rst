@@ -541,3 +541,15 @@ asserted, so that every gated register sees the synchronous reset.
 
 Clock gating follows the pipeline: each stage's gate opens on that stage's
 own delayed slot valid, because a lane is idle only 17 cycles in each gap.
+
+The combiner of lane l (its four products and its partial sum) is the
+largest gated group, and its gate is specified exactly. For a bin whose
+cycle t0 is given in the pipeline table, the combiner's clock pulses at the
+edges that end cycles t0 + l + 5 to t0 + l + 9, which register that bin's
+products and partial sums in cycles t0 + l + 6 to t0 + l + 10. It also
+pulses at every edge that ends a cycle in which the registered copy of
+``rst_n`` is low, that is from the edge after the one that samples ``rst_n``
+low to the edge after the one that samples it high. It pulses at no other edge
+while ``scan_en`` is low. Within a block the windows of successive bins
+overlap, so the gate stays open from the first bin's window to the last
+bin's, and it is closed between blocks and while no block is read out.
