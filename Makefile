@@ -227,16 +227,19 @@ $(ECO)/src/patched: $(STAMPS)/eco_src.sum
 	mkdir -p $(ECO)/src
 	cp -r rtl tb $(ECO)/src/
 	patch -s -d $(ECO)/src -p1 < $(ECO_PATCH)
-	sed 's|^|$(ECO)/src/|' tb/meq_tb.f > $(ECO)/src/meq_tb.f
+	sed 's|^|$(ECO)/src/|' $(ECO)/src/tb/meq_tb.f > $(ECO)/src/meq_tb.f
 	touch $@
 
-# The bench of release 1.1: every run of 1.0 and those of the patch.
+# The bench of release 1.1: every run of 1.0 and those of the patch. The
+# patch's file list adds the checks inside the design (reset handshake order,
+# combiner clock gates, weight macros), which sign-off's bench leaves out
+# because it runs on netlists too. A failing run prints its first errors.
 ECO_TESTS := $(TESTS) mask_streams mask_apply_reset reset_after_handshake
 
 $(ECO)/sim/%.passed: $(ECO)/src/patched
 	mkdir -p $(ECO)/sim
-	$(call simulate,$(ECO)/src/meq_tb.f,meq_tb,$*,$(ECO)/sim/$*.log)
-	grep -q "BENCH PASS" $(ECO)/sim/$*.log
+	$(call simulate,$(ECO)/src/meq_tb.f,meq_tb,$*,$(ECO)/sim/$*.log) || true
+	grep -q "BENCH PASS" $(ECO)/sim/$*.log || { grep -m 5 ERROR $(ECO)/sim/$*.log; exit 1; }
 	touch $@
 
 $(ECO)/verilator/meq_tb: $(ECO)/src/patched
@@ -244,8 +247,8 @@ $(ECO)/verilator/meq_tb: $(ECO)/src/patched
 	$(call verilate,$(ECO)/src/meq_tb.f,meq_tb,$(ECO)/verilator)
 
 $(ECO)/verilator/%.passed: $(ECO)/verilator/meq_tb
-	$(ECO)/verilator/meq_tb +test=$* > $(ECO)/verilator/$*.log 2>&1
-	grep -q "BENCH PASS" $(ECO)/verilator/$*.log
+	$(ECO)/verilator/meq_tb +test=$* > $(ECO)/verilator/$*.log 2>&1 || true
+	grep -q "BENCH PASS" $(ECO)/verilator/$*.log || { grep -m 5 ERROR $(ECO)/verilator/$*.log; exit 1; }
 	touch $@
 
 eco-sim: $(ECO_TESTS:%=$(ECO)/sim/%.passed) $(ECO_TESTS:%=$(ECO)/verilator/%.passed)

@@ -115,6 +115,14 @@ patch = "tests/faults/far_seen_reset.patch"
 build = "make build/eco/src/patched"
 fails = "bench"
 
+# No port shows this one, so the bench's check of the handshake signals,
+# which only the make runs carry, must catch it.
+[[fault]]
+patch = "tests/faults/seen_early.patch"
+build = "make build/eco/src/patched"
+command = "make build/eco/verilator/reset_host.passed"
+says = "acknowledgement rose on the edge that cleared a toggle"
+
 # TARGETS OF THE ECO
 # Cells added and the hold margin, both derived in runs/07-eco.rst.
 [[goal]]
