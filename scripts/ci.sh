@@ -30,10 +30,11 @@ step equivalence make equiv
 step early make early
 step xprop make xprop
 
-# Release 1.1: the patched sources, their bench in sign-off and the
-# four-state check.
+# Release 1.1: the patched sources, their bench with the checks inside the
+# design, their bench in sign-off and the four-state check.
 eco_checks=${ECO_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
 step eco-sources make build/eco/src/patched
+step eco-bench make eco-sim
 step eco-signoff signoff run signoff/meq_eco.toml --only "$eco_checks" --out build/signoff-ci-eco
 step eco-xprop make eco-xprop
 step check-cases make check-cases
