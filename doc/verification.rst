@@ -13,6 +13,13 @@ simulation.
 A run is chosen with ``+test=NAME`` and takes ``+seed=N`` (default 1) and
 ``+period_ns=T`` for ``clk``. It passes when its last line is ``BENCH PASS``.
 
+Release 1.1's bench adds three checks that look inside the design. They are
+bound from their own files in ``tb/`` and judge the reset handshakes, the
+lanes' combiner clock gates and the weight macros (see Checks inside the
+design below). The patched ``tb/meq_tb.f`` lists them, so ``make eco-sim``
+and CI run them. Sign-off's bench also runs on netlists, where these names do
+not exist, so ``eco/design.json`` gives it the port-level bench alone.
+
 Testbench
 ---------
 
@@ -223,7 +230,8 @@ Test plan
        bits; every symbol, including those of masked streams; each block's
        snapshot (error energy and start phases); SNAP_ENERGY reads 0 for the
        block with all four masked. Rows of the weight store are judged
-       through the blocks after, which use them
+       through the blocks after, which use them, and in the weight macros
+       at each block end
      - Stream mask
    * - ``mask_apply_reset``
      - 128-bin blocks back to back with the mask set, changed, cleared and
@@ -258,7 +266,9 @@ Test plan
        value if reported, and reported and not landed if its COMMIT ended
        within three ``clk`` cycles of the reset or was followed by STATUS
        bit 2. In the last 16 points STATUS bit 2 must read clear and then set
-       again after the second reset
+       again after the second reset. 11 more ``hresetn`` points carry
+       traffic across the second reset (see Second ``hresetn`` with
+       traffic), 63 points in all
      - The second reset of the flag handshake, S1, the ordering table of
        :doc:`interface`
 
@@ -267,16 +277,66 @@ is high and ``ahb_hresp`` low while ``hresetn`` is low, ``ahb_hreadyout``
 is low only with ``ahb_hresp`` high and only in a data phase, and a low
 ``ahb_hreadyout`` is followed by a cycle with both high.
 
+Checks inside the design
+------------------------
+
+These run in every run of release 1.1 under ``make eco-sim``. Each reports
+through the bench's own error count, so a failure ends the run in
+``BENCH FAIL`` in both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - File
+     - Bound into
+     - Check
+   * - ``tb/meq_handshake_check.sv``
+     - ``meq_reset_handshake`` (both domains)
+     - The acknowledgement ``seen`` rises only on an edge at which
+       ``toggles_low`` was already high, so that a far side that sees the
+       acknowledgement also sees the toggles at 0
+   * - ``tb/meq_gate_check.sv``
+     - ``meq_lane`` (each lane)
+     - ``combiner_clk`` pulses, with ``scan_en`` low, exactly at the edges
+       that end cycles t0 + l + 5 to t0 + l + 9 of every slot read out, and
+       at the edges that end cycles with ``rst_n_q`` low. A compute reset
+       ends the read-out's window. Judged from the first reset on
+   * - ``tb/meq_weight_check.sv``
+     - ``meq_tb``
+     - At each block end that no compute reset cut, every column whose
+       value the model knows is compared word for word with the lane's
+       ``fakeram_256x128``, and every row that the block's mask covered with
+       its value at the start of the read-out
+
+The bench marks the point for the weight check at the block's busy end,
+start + 2P. The last write-back lands 9 cycles before it, and a host write
+can land no earlier than the cycle after it. Each check was seen to fail
+once on a bad input in a copy of the RTL:
+
+* the acknowledgement fault of the handshake table below (kept as
+  ``tests/faults/seen_early.patch``);
+* ``u_combiner_gate`` of lane 1 with its enable held at 1. Every run fails at
+  the first judged edge after the power-up reset, "lane 1 combiner clock
+  pulsed at edge 35, expected closed";
+* bit 0 of the I part of W[2] inverted at every write-back in the lanes.
+  ``workload`` fails at its first block end ("weight macro 0 bin 0 row 2
+  holds ffec500d, model ffec500c"), and ``mask_streams``, whose block 0
+  masks stream 2, also fails the masked-row comparison.
+
 Results
 -------
 
 All twelve runs pass on the RTL of release 1.1 in Verilator
 (``--binary --timing``) and in the four-state simulator, with seeds 1 to 7 in
-both. The nine runs of release 1.0 run with the mask at 0 and needed no
+both, with the checks inside the design on (``eco/release_1_1.patch`` of
+commit f512977). The nine runs of release 1.0 run with the mask at 0 and needed no
 change beyond the read-back of CONFIG[23:20]. The times are wall-clock
 seconds for seed 1. The Verilator figures leave out its build, and the
 four-state figures include that simulator's own compile. The twelve runs
-together take about 6.8 s in Verilator.
+together take about 8.1 s in Verilator. Every run of ``reset_after_handshake``
+checks 1,008 symbols in 173,145 to 173,160 ``clk`` cycles over seeds 1 to 7,
+and ``make eco-sim`` takes 37 s with the Verilator build.
 
 .. list-table::
    :header-rows: 1
@@ -290,74 +350,74 @@ together take about 6.8 s in Verilator.
    * - ``workload``
      - 39,546
      - 1,280
-     - 0.47
-     - 0.9
+     - 0.46
+     - 1.1
      - passes
    * - ``host``
      - 13,959
      - 240
-     - 0.17
+     - 0.18
      - 0.9
      - passes
    * - ``framing``
      - 36,972
      - 1,265
-     - 0.27
-     - 0.8
+     - 0.48
+     - 0.9
      - passes
    * - ``numerics``
      - 18,531
      - 576
-     - 0.20
+     - 0.27
      - 1.0
      - passes
    * - ``phase``
      - 22,195
      - 832
-     - 0.16
-     - 1.0
+     - 0.31
+     - 0.9
      - passes
    * - ``reset_compute``
      - 25,890
      - 160
      - 0.31
-     - 1.1
+     - 1.0
      - passes
    * - ``reset_host``
      - 13,954
      - 112
-     - 0.20
-     - 0.7
+     - 0.18
+     - 1.0
      - passes
    * - ``reset_both``
      - 23,826
      - 144
-     - 0.26
-     - 0.8
+     - 0.32
+     - 0.9
      - passes
    * - ``drop_saturation``
      - 81,270
      - 300
-     - 1.82
-     - 1.5
+     - 1.44
+     - 1.6
      - passes
    * - ``mask_streams``
      - 16,597
      - 320
-     - 0.14
-     - 0.7
+     - 0.25
+     - 1.0
      - passes
    * - ``mask_apply_reset``
      - 47,184
      - 1,095
-     - 0.69
-     - 1.1
+     - 0.55
+     - 1.3
      - passes
    * - ``reset_after_handshake``
-     - 143,040
-     - 832
-     - 2.13
-     - 1.6
+     - 173,154
+     - 1,008
+     - 3.34
+     - 2.0
      - passes
 
 The workload run measures the figures from the DUT's outputs.
@@ -437,7 +497,10 @@ check passes. Its survivors, and what we did about them:
   that it is zero there, and the bench checks it in every ``hclk`` cycle.
   With the fault planted by hand the ``host`` run fails at once.
 * A clock gate's enable held at 1 (``u_combiner_gate`` in a lane) changes
-  power only, which no port shows.
+  power only, which no port shows. The gate check inside the design now
+  fails every run at once with it planted by hand in lane 1. Sign-off's
+  mutant check runs the port-level bench, so it will still list this
+  survivor.
 * ``~rst_n_q`` held at 0 in the ``hold`` term of either reset handshake
   differs from the design only in the first cycle of a reset, because the
   reset also sets ``flag_wanted``. On the compute side it lets a captured
@@ -459,10 +522,17 @@ check passes. Its survivors, and what we did about them:
   write is pending and reads STATUS in the first cycle after it. With the
   fault planted by hand that read shows the pending bit and the run fails.
 
-Seven planted faults (``tests/faults``) each make at least one run fail in
+Eight planted faults (``tests/faults``) each make at least one run fail in
 release 1.1, and the ECO's sign-off faults check holds that. The two
 handshake faults added for release 1.1 fail ``reset_after_handshake``, with
-seeds 1 to 7 when planted by hand. Release 1.0's faults check keeps its five.
+seeds 1 to 7 when planted by hand. The third, ``seen_early.patch``, is seen
+only by the handshake check inside the design, so its entry runs
+``make build/eco/verilator/reset_host.passed`` and looks for that check's
+message. Planted in a copy, it fails 5 of the 12 runs in both simulators
+(listed in the handshake table below), and ``reset_host`` fails at
+``clk`` cycle 5,749 in Verilator and 5,750 in the four-state simulator. The
+sign-off faults check was not run with it. Release 1.0's faults check keeps
+its five.
 
 The sign-off gate-level check passes every run on the synthesized and the
 final netlist, from three random start states and from all ones.
@@ -498,6 +568,13 @@ the block after the first block that they affect.
        idle cycle
      - first symbol of block 1, after the APPLY arrived during the read-out
        of block 0
+
+The weight check inside the design now reads the masked rows directly.
+In ``mask_streams`` it compares 2,304 masked words over the five blocks, and
+in ``mask_apply_reset`` 5,120 over its eight complete blocks, each against
+its value at the start of the read-out. A masked row that changes in its
+low four bits alone now fails at that block's end, where the outputs would
+show it only after a later update reached the combiner's upper 12 bits.
 
 Second reset after a flag handshake
 -----------------------------------
@@ -587,7 +664,10 @@ must read clear and then set again. We planted three faults in
      - ``reset_after_handshake`` fails with seeds 1 to 7, as above
    * - Acknowledgement raised in the same cycle as the own toggles clear
      - passes every run
-     - passes every run
+     - ``reset_compute``, ``reset_host``, ``reset_both``,
+       ``mask_apply_reset`` and ``reset_after_handshake`` fail in both
+       simulators (handshake check, "acknowledgement rose on the edge that
+       cleared a toggle")
 
 In the first two a stale acknowledgement of the first flag ends the second
 handshake within two cycles of the release, and the host side does not see
@@ -595,22 +675,65 @@ the one- or two-cycle flag. The first two faults are kept as planted faults.
 The third only moves the acknowledgement a cycle earlier. The acknowledgement
 and the toggles cross identical two-flop synchronizers, so in simulation
 without delays the far side still sees them change together, and no port
-shows the fault. With the first two faults planted in the ``hclk`` side's
-handshake alone, every run passes too, because the compute side sees even a
-one-cycle host flag.
+shows the fault. The handshake check of the bench (see Checks inside the
+design) now catches it in both domains, whenever the far reset finds one of
+the own toggles at 1. It is kept as the eighth planted fault. With the first
+two faults planted in the ``hclk`` side's handshake alone, every run passes
+too, because the compute side sees even a one-cycle host flag.
+
+Second ``hresetn`` with traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first 11 ``hresetn`` points queue only a WADDR write and a COMMIT. The
+run now has 11 more, placed between them and the ``rst_n`` points. Each
+first writes a column and waits for it, so that the request and acknowledge
+toggles of the weight write are both at 1 at every other point. Then
+``hresetn`` is held low for 9 cycles and asserted again 0 to 10 ``hclk``
+cycles after the host flag falls, for 1 or 3 cycles.
+
+From the specification, the host flag falls on the second edge after the
+release, since the compute side's acknowledgement is already synchronized.
+The compute side sees the fall after two ``clk`` stages and lowers its
+acknowledgement, which the host side sees about four ``hclk`` cycles after
+the fall. A second reset up to then must wait to raise its flag, and the
+toggles keep their values, so a write that the compute side already sees can
+still land. Later points start a fresh handshake. The sweep covers both
+sides of that boundary.
+
+Thirteen transfers are queued at the first release: a STATUS read, an APPLY,
+a CONFIG write of random bits, the four staging words and WADDR of another
+column, a COMMIT and six STATUS reads. Whatever the second reset has not
+reached is never issued, and a WADDR write is at the port in the first cycle
+after the second release. The bench then requires:
+
+* the STATUS read in the first cycle after the release to show the
+  automatic apply pending, and no STATUS read between the resets to show
+  bit 2, 3 or 4;
+* the APPLY to end in ERROR, with the automatic apply pending;
+* the first-cycle WADDR write to be served, STATUS to clear within 4,000
+  polls and then read 0, and every register to read its reset value apart
+  from WADDR;
+* the next 16-bin block to run on the reset values, with exact symbols and
+  snapshot, and every known weight column to hold the model's value. The
+  committed column may or may not have landed, and is written again first.
+
+With the command pending fault planted by hand, the APPLY ended OKAY at the
+first point that reached it ("AHB write 0x10 size 2: response OKAY,
+expected ERROR"). The STATUS and register rules of these points were not
+seen to fail on a bad input.
 
 .. list-table::
    :header-rows: 1
 
    * - ``reset_after_handshake``
      - First version (RTL before that fix)
-     - Now
+     - Commit f512977
    * - Points
      - 36
-     - 52
+     - 63
    * - ``clk`` cycles, seed 1
      - 100,415
-     - 143,040
+     - 173,154
    * - Failing points, seed 1
      - 4
      - 0
@@ -619,7 +742,7 @@ one-cycle host flag.
      - 1 to 7
    * - Handshake faults caught
      - 0 of 3
-     - 2 of 3
+     - 3 of 3
 
 Readings of the specification
 -----------------------------
@@ -637,7 +760,15 @@ reading:
   SNAP_PHASE01 holds antenna 0 in bits [15:0].
 * ``sym_sob`` is low in every cycle in which ``sym_valid`` is low.
 * The automatic apply after a reset copies the registers as they are when it
-  is sent. The bench writes no configuration register in that window.
+  is sent. The bench writes no configuration register in that window, except
+  before a second ``hresetn``, whose own automatic apply copies the reset
+  values again.
+* A lane's combiner clock pulses at the edges that end cycles with the
+  registered ``rst_n`` low, that is up to and including the edge that
+  samples ``rst_n`` high. The specification's restatement, "to the edge
+  after the one that samples it high", is one edge later. The RTL does not
+  pulse there, and a version of the gate check that expected that edge
+  failed every run at the first edge after the power-up reset.
 * After ``rst_n`` alone the host side keeps showing the last snapshot until
   the next block end.
 * When both domains are in reset, the ``hclk`` side acknowledges the compute
@@ -658,21 +789,26 @@ reading:
   COMMIT that ends three or fewer cycles before ``rst_n`` is sampled low, or
   up to three cycles after, is therefore still pending when the host side
   sees the reset.
-* Rows of W are observed only through the outputs of later blocks, because
-  the bench does not look inside the design. A masked row that changed in
-  its low four bits alone would show only after a later update carries into
-  the combiner's upper 12 bits.
+* At the ports, rows of W show only through the outputs of later blocks, so
+  a masked row that changed in its low four bits alone would show only
+  after a later update carries into the combiner's upper 12 bits. The
+  weight check reads the macros instead, and runs only in the make runs.
 
 What is not checked
 -------------------
 
 * A second reset of the other domain within a few cycles of the end of a
   flag handshake. ``reset_after_handshake`` resets the same domain twice.
-* The ``hclk`` side's own flag handshake at a second ``hresetn``, and an
-  acknowledgement raised in the same cycle as the own toggles clear. Both
-  faults pass every run (see above).
-* The low four bits of a masked row in the weight store, which no output
-  shows at once (see the readings above).
+* The ``hclk`` side's own flag handshake at a second ``hresetn``. With the
+  first two handshake faults planted in the ``hclk`` side alone,
+  ``reset_host``, ``reset_both``, ``mask_apply_reset`` and
+  ``reset_after_handshake`` still pass with seeds 1 to 3 in Verilator, the
+  traffic points included, because the compute side sees even a one-cycle
+  host flag.
+* The checks inside the design in sign-off's bench, mutant and gate-level
+  checks, which run the port-level bench. There the combiner clock gate
+  enable stays a survivor, and the acknowledgement fault and the low bits of
+  a masked row are not seen.
 * Snapshots skipped because the previous hand-over had not finished, which
   needs block ends closer than any accepted starts can give.
 * The wrap of SNAP_BLOCKS and of the loop state modulo 2^48 over long runs.
