@@ -238,7 +238,7 @@ ECO_TESTS := $(TESTS) mask_streams mask_apply_reset reset_after_handshake
 
 $(ECO)/sim/%.passed: $(ECO)/src/patched
 	mkdir -p $(ECO)/sim
-	$(call simulate,$(ECO)/src/meq_tb.f,meq_tb,$*,$(ECO)/sim/$*.log) || true
+	$(call simulate,$(ECO)/src/meq_tb.f,meq_tb,$*,$(ECO)/sim/$*.log) || { grep -m 5 ERROR $(ECO)/sim/$*.log; exit 1; }
 	grep -q "BENCH PASS" $(ECO)/sim/$*.log || { grep -m 5 ERROR $(ECO)/sim/$*.log; exit 1; }
 	touch $@
 
@@ -247,7 +247,7 @@ $(ECO)/verilator/meq_tb: $(ECO)/src/patched
 	$(call verilate,$(ECO)/src/meq_tb.f,meq_tb,$(ECO)/verilator)
 
 $(ECO)/verilator/%.passed: $(ECO)/verilator/meq_tb
-	$(ECO)/verilator/meq_tb +test=$* > $(ECO)/verilator/$*.log 2>&1 || true
+	$(ECO)/verilator/meq_tb +test=$* > $(ECO)/verilator/$*.log 2>&1 || { grep -m 5 ERROR $(ECO)/verilator/$*.log; exit 1; }
 	grep -q "BENCH PASS" $(ECO)/verilator/$*.log || { grep -m 5 ERROR $(ECO)/verilator/$*.log; exit 1; }
 	touch $@
 

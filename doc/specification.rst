@@ -549,7 +549,7 @@ edges that end cycles t0 + l + 5 to t0 + l + 9, which register that bin's
 products and partial sums in cycles t0 + l + 6 to t0 + l + 10. It also
 pulses at every edge that ends a cycle in which the registered copy of
 ``rst_n`` is low, that is from the edge after the one that samples ``rst_n``
-low to the edge after the one that samples it high. It pulses at no other edge
+low up to and including the edge that samples it high. It pulses at no other edge
 while ``scan_en`` is low. Within a block the windows of successive bins
 overlap, so the gate stays open from the first bin's window to the last
 bin's, and it is closed between blocks and while no block is read out.
