@@ -299,23 +299,41 @@ $(ECO)/layout/final.def $(ECO)/layout/final.v $(ECO)/layout/final.spef $(ECO)/la
 $(ECO)/layout/final.gds: $(ECO)/layout/final.odb flow/gds.py
 	MEQ_LAYOUT_DIR=$(ECO)/layout $(PYTHON_EXE) flow/gds.py
 
-$(ECO)/layout/meq_%.lib: $(ECO)/layout/final.odb $(ECO)/layout/final.spef flow/abstract.tcl
-	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_CORNER=$* $(call route,flow/abstract.tcl,$(ECO)/layout/abstract_$*.log)
+# Release 1.1's SPEF and timing views are made on sign-off's extraction of
+# the final layout, so that the top reads the slack that sign-off reports.
+# Release 1.0's views stay on the router's extraction, as released.
+$(STAMPS)/eco_final_rc.sum: $(ECO)/layout/final.odb FORCE
+	@$(call stamp,$(ECO)/layout/final.def signoff/meq_eco.toml)
+
+$(ECO)/final_rc/done: $(STAMPS)/eco_final_rc.sum
+	signoff run signoff/meq_eco.toml --only parasitics --out $(ECO)/final_rc
+	touch $@
+
+ECO_RC := $(ECO)/final_rc/parasitics
+
+$(ECO)/layout/meq.spef: $(ECO)/final_rc/done
+	cp $(ECO_RC)/SS.spef $@
+
+$(ECO)/layout/meq_%.lib: $(ECO)/layout/final.odb $(ECO)/final_rc/done flow/abstract.tcl
+	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_SIGNOFF_RC=$(ECO_RC) MEQ_CORNER=$* \
+	  $(call route,flow/abstract.tcl,$(ECO)/layout/abstract_$*.log)
 
 $(ECO)/layout/meq.lef: $(ECO)/layout/meq_ss.lib
 
 $(ECO)/layout/meq_func.sdc $(ECO)/layout/meq_shift.sdc: $(ECO)/layout/meq_%.sdc: \
-  $(ECO)/layout/final.odb $(ECO)/layout/final.spef flow/mode_sdc.tcl constraints/meq_%.sdc
-	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_MODE=$* $(call route,flow/mode_sdc.tcl,$(ECO)/layout/mode_sdc_$*.log)
+  $(ECO)/layout/final.odb $(ECO)/final_rc/done flow/mode_sdc.tcl constraints/meq_%.sdc
+	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_SIGNOFF_RC=$(ECO_RC) MEQ_MODE=$* \
+	  $(call route,flow/mode_sdc.tcl,$(ECO)/layout/mode_sdc_$*.log)
 
 $(ECO)/layout/final.png: $(ECO)/layout/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_STAGE=final openroad -exit -no_init flow/picture.tcl > $(ECO)/layout/picture.log 2>&1
 
 eco-views: $(ECO)/layout/final.gds $(ECO)/layout/meq.lef $(ECO)/layout/meq_ss.lib $(ECO)/layout/meq_ff.lib \
-  $(ECO)/layout/final.v $(ECO)/layout/final.spef $(ECO)/layout/meq_func.sdc $(ECO)/layout/meq_shift.sdc
+  $(ECO)/layout/final.v $(ECO)/layout/meq.spef $(ECO)/layout/meq_func.sdc $(ECO)/layout/meq_shift.sdc
 
 eco-check-views: eco-views
-	MEQ_LAYOUT_DIR=$(ECO)/layout $(call route,scripts/check_views.tcl,$(ECO)/layout/check_views.log)
+	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_SPEF_VIEW=meq.spef \
+	  $(call route,scripts/check_views.tcl,$(ECO)/layout/check_views.log)
 	$(call check_logs,$(ECO)/layout/check_views.log)
 	python3 scripts/check_views.py --report $(ECO)/layout/check_views.rpt
 

@@ -33,7 +33,15 @@ close $copy
 set clock_tree_built 1
 read_sdc $abstract_sdc
 source $rc_script
-read_spef $layout_dir/final.spef
+
+# PARASITICS
+# A folder of sign-off's extraction, when given, replaces the router's SPEF,
+# and each corner reads its own file from it.
+set spef $layout_dir/final.spef
+if {[info exists ::env(MEQ_SIGNOFF_RC)]} {
+  set spef $::env(MEQ_SIGNOFF_RC)/[string toupper $corner].spef
+}
+read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
 

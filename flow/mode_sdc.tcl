@@ -13,7 +13,14 @@ if {$mode eq "func"} {
 read_libraries
 read_db $layout_dir/final.odb
 source $rc_script
-read_spef $layout_dir/final.spef
+
+# The view is written at SS, so it takes that corner's file of sign-off's
+# extraction when a folder of it is given.
+set spef $layout_dir/final.spef
+if {[info exists ::env(MEQ_SIGNOFF_RC)]} {
+  set spef $::env(MEQ_SIGNOFF_RC)/SS.spef
+}
+read_spef $spef
 
 # CONSTRAINTS
 # The parasitics are read first, so that the port budgets take their

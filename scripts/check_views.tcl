@@ -14,16 +14,17 @@ proc load {view script} {
 }
 
 # VIEW FILES
-set views {
-  gds final.gds
-  lef meq.lef
-  liberty_ss meq_ss.lib
-  liberty_ff meq_ff.lib
-  netlist final.v
-  spef final.spef
-  sdc_func meq_func.sdc
-  sdc_shift meq_shift.sdc
-}
+set spef_view final.spef
+if {[info exists ::env(MEQ_SPEF_VIEW)]} { set spef_view $::env(MEQ_SPEF_VIEW) }
+set views [list \
+  gds final.gds \
+  lef meq.lef \
+  liberty_ss meq_ss.lib \
+  liberty_ff meq_ff.lib \
+  netlist final.v \
+  spef $spef_view \
+  sdc_func meq_func.sdc \
+  sdc_shift meq_shift.sdc]
 foreach {view name} $views {
   set path($view) $layout_dir/$name
   if {[file isfile $path($view)] && [file size $path($view)] > 0} {
