@@ -206,6 +206,7 @@ check-cases:
 	@$(call expect_fail,$(call check_logs,tests/cases/check_logs/unmatched.log),flow_logs)
 	@$(call expect_fail,python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_shift_sim/broken_chains.v --chains tests/cases/scan_shift_sim/broken_chains.tsv $(addprefix --liberty ,$(CELL_LIBS)) --work build/cases/scan -- $(call simulator_command,build/cases/scan/files.f,meq_scan_tb),scan_shift)
 	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/session.rpt --interface tests/cases/check_views/interface.rst,views)
+	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/signoff_apart/session.rpt --interface tests/cases/check_views/interface.rst --signoff tests/cases/check_views/signoff_apart/report.json,views_signoff)
 	@$(call expect_fail,python3 scripts/compare_cones.py tests/cases/compare_cones/reference.v tests/cases/compare_cones/changed_gate.v 'u_lane.update*',cones)
 	@$(call expect_fail,python3 scripts/compare_lef_pins.py tests/cases/compare_lef_pins/reference.lef tests/cases/compare_lef_pins/moved_pin.lef,lef_pins)
 	@$(call expect_fail,python3 scripts/xprop_sim.py --design tests/cases/xprop_sim/design.json --work build/cases/xprop -- $(call simulator_command,build/cases/xprop/files.f,meq_xprop_tb),xprop)
@@ -331,11 +332,22 @@ $(ECO)/layout/final.png: $(ECO)/layout/final.odb flow/picture.tcl
 eco-views: $(ECO)/layout/final.gds $(ECO)/layout/meq.lef $(ECO)/layout/meq_ss.lib $(ECO)/layout/meq_ff.lib \
   $(ECO)/layout/final.v $(ECO)/layout/meq.spef $(ECO)/layout/meq_func.sdc $(ECO)/layout/meq_shift.sdc
 
-eco-check-views: eco-views
+# Sign-off's slack of the final layout in every mode and corner, which the
+# read-back of release 1.1 must give to within 1 ps. The whole sign-off run
+# passes its own report instead.
+$(STAMPS)/eco_slack.sum: $(ECO)/layout/final.odb FORCE
+	@$(call stamp,$(ECO)/layout/final.def signoff/meq_eco.toml signoff/meq.limits.toml $(SDC))
+
+$(ECO)/so-slack/report.json: $(STAMPS)/eco_slack.sum
+	signoff run signoff/meq_eco.toml --only slack --out $(ECO)/so-slack
+
+ECO_SIGNOFF_REPORT ?= $(ECO)/so-slack/report.json
+
+eco-check-views: eco-views $(ECO_SIGNOFF_REPORT)
 	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_SPEF_VIEW=meq.spef \
 	  $(call route,scripts/check_views.tcl,$(ECO)/layout/check_views.log)
 	$(call check_logs,$(ECO)/layout/check_views.log)
-	python3 scripts/check_views.py --report $(ECO)/layout/check_views.rpt
+	python3 scripts/check_views.py --report $(ECO)/layout/check_views.rpt --signoff $(ECO_SIGNOFF_REPORT)
 
 $(ECO)/layout/eco.png: $(ECO)/layout/final.odb eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen MEQ_LAYOUT_DIR=$(ECO)/layout openroad -exit -no_init eco/picture.tcl > $(ECO)/layout/eco_picture.log 2>&1
@@ -404,7 +416,7 @@ signoff: views pictures route-logs $(ECO)/synth/meq.v eco-views eco-pictures eco
 	  FINAL_DEF=build/layout/final.def || status=1; \
 	python3 scripts/check_floorplan.py --def build/layout/final.def || status=1; \
 	signoff run signoff/meq_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) -k eco-own-checks ECO_SIGNOFF_REPORT=build/signoff/meq_eco/report.json || status=1; \
 	python3 scripts/check_floorplan.py --def $(ECO)/layout/final.def || status=1; \
 	exit $$status
 

@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import json
 import re
 import sys
 import tomllib
@@ -9,6 +10,7 @@ import tomllib
 VIEWS = ["gds", "lef", "liberty_ss", "liberty_ff", "netlist", "spef", "sdc_func", "sdc_shift"]
 LOADED = ["platform", "lef", "liberty_ss", "liberty_ff", "netlist", "spef", "sdc_func", "sdc_shift",
           "scene_func", "scene_shift"]
+SIGNOFF_TOLERANCE_PS = 1.0
 EDGE_LAYERS = {"west": "pin_layer_horizontal", "east": "pin_layer_horizontal",
                "north": "pin_layer_vertical", "south": "pin_layer_vertical"}
 
@@ -45,8 +47,9 @@ def read_report(path):
                     report["liberty_pins"][words[1]][words[2]] = words[3]
                 elif kind == "port" and len(words) == 4:
                     report["ports"][words[1]] = words[3].lower()
-                elif kind == "slack" and len(words) == 4 and words[2] in ("max", "min"):
-                    report["slack"][(words[1], words[2])] = float(words[3])
+                elif kind == "slack" and len(words) == 5 and words[2] in ("ss", "ff") \
+                        and words[3] in ("max", "min"):
+                    report["slack"][(words[1], words[2], words[3])] = float(words[4])
                 elif kind == "end" and len(words) == 1:
                     report["end"] = True
                 else:
@@ -476,17 +479,43 @@ def check_budgets(report, plan, limits_path):
     return misses
 
 
+# SIGN-OFF
+def check_signoff(slack, path):
+    """Read-back slack of each mode, corner and side against sign-off's figure of the same layout."""
+    with open(path) as handle:
+        figures = json.load(handle).get("figures", {})
+    misses = []
+    print(f"READ-BACK AGAINST SIGN-OFF ({path}, ps)")
+    print("  mode   corner  check  read-back  sign-off  difference")
+    for mode in ("func", "shift"):
+        for corner in ("ss", "ff"):
+            for side, check in (("max", "setup"), ("min", "hold")):
+                name = f"{check}_slack_{mode}_{corner.upper()}_ns"
+                if not isinstance(figures.get(name), (int, float)):
+                    raise CheckError(f"{path}: no figure {name}")
+                signoff = 1000 * figures[name]
+                difference = slack[(mode, corner, side)] - signoff
+                state = "MISS" if abs(difference) > SIGNOFF_TOLERANCE_PS else "met"
+                print(f"  {mode:6s} {corner.upper():7s} {check:5s}  {slack[(mode, corner, side)]:9.2f}"
+                      f"  {signoff:8.2f}  {difference:+10.2f}  {state}")
+                if state == "MISS":
+                    misses.append(f"{mode} {corner.upper()} {check}: read-back {slack[(mode, corner, side)]:.2f} ps, "
+                                  f"sign-off {signoff:.2f} ps, more than {SIGNOFF_TOLERANCE_PS:g} ps apart")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read-back check of the hand-off views.")
     parser.add_argument("--report", default="build/layout/check_views.rpt")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/meq.limits.toml")
+    parser.add_argument("--signoff", help="sign-off's report.json of the same layout, whose slack the read-back must give")
     args = parser.parse_args()
 
     misses = []
     try:
-        for path in (args.report, args.interface, args.settings, args.limits):
+        for path in (args.report, args.interface, args.settings, args.limits) + ((args.signoff,) if args.signoff else ()):
             open(path).close()
         report = read_report(args.report)
         plan = read_port_table(args.interface)
@@ -497,13 +526,19 @@ def main():
             raise CheckError("a timing model did not load, so its arcs are not compared")
         misses += check_budgets(report, plan, args.limits)
         slack = report["slack"]
-        expected = [(mode, side) for mode in ("func", "shift") for side in ("max", "min")]
+        expected = [(mode, corner, side) for mode in ("func", "shift") for corner in ("ss", "ff")
+                    for side in ("max", "min")]
         if any(key not in slack for key in expected):
-            raise CheckError("the session report has no slack of every mode")
-        print("SLACK OF THE READ-BACK NETLIST, SPEF AND SDC AT SS (ps)")
+            raise CheckError("the session report has no slack of every mode and corner")
+        print("SLACK OF THE READ-BACK NETLIST, SPEF AND SDC (ps)")
         for mode in ("func", "shift"):
-            print(f"  {mode:5s} setup {slack[(mode, 'max')]:9.2f}  hold {slack[(mode, 'min')]:7.2f}")
-    except (CheckError, OSError, tomllib.TOMLDecodeError, KeyError, IndexError, ValueError) as error:
+            for corner in ("ss", "ff"):
+                print(f"  {mode:5s} {corner.upper()}  setup {slack[(mode, corner, 'max')]:9.2f}"
+                      f"  hold {slack[(mode, corner, 'min')]:7.2f}")
+        if args.signoff:
+            misses += check_signoff(slack, args.signoff)
+    except (CheckError, OSError, tomllib.TOMLDecodeError, json.JSONDecodeError, KeyError, IndexError,
+            ValueError) as error:
         print(f"check views: {error}")
         print("CHECK VIEWS FAIL")
         return 1

@@ -43,7 +43,9 @@ load platform {
   foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
   }
-  read_libraries
+  foreach file [lsort -unique [concat $liberty_files $fast_liberty_files]] {
+    read_liberty $file
+  }
 }
 
 # VIEWS AS THE TOP READS THEM
@@ -58,7 +60,10 @@ if {[load netlist { read_verilog $path(netlist); link_design meq }]} {
   load sdc_func { read_sdc -mode func $path(sdc_func) }
   load sdc_shift { read_sdc -mode shift $path(sdc_shift) }
   foreach mode {func shift} {
-    load scene_$mode { define_scene ${mode}_ss -mode $mode -liberty $liberty_files -spef routed }
+    load scene_$mode {
+      define_scene ${mode}_ss -mode $mode -liberty $liberty_files -spef routed
+      define_scene ${mode}_ff -mode $mode -liberty $fast_liberty_files -spef routed
+    }
   }
 }
 
@@ -97,8 +102,11 @@ if {$netlist_linked} {
     puts $report "port [$bterm getName] [$bterm getSigType] [$bterm getIoType]"
   }
   foreach mode {func shift} {
-    foreach side {max min} {
-      puts $report [format "slack %s %s %.2f" $mode $side [worst_slack -$side -scene ${mode}_ss]]
+    foreach corner {ss ff} {
+      foreach side {max min} {
+        puts $report [format "slack %s %s %s %.2f" $mode $corner $side \
+          [worst_slack -$side -scene ${mode}_$corner]]
+      }
     }
   }
 }
