@@ -381,6 +381,96 @@ for sign-off, the netlist without taps and fillers, and the SPEF.
   reads the SPEF before them, so the port budgets name a reference register
   of the routed tree.
 
+Extraction
+----------
+
+The final stage extracts the layout with the router's extractor and the
+platform's rules file. Sign-off extracts the DEF again with OpenRCX and the
+same rules, at the kit's cut resistances. On release 1.1's final layout
+(runs/08) the router's SPEF holds 7.45% more capacitance than sign-off's.
+We compared the two files net by net over the 58,746 nets that both hold,
+and extracted the layout again in both tools with one setting changed at a
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Router's extractor
+     - Sign-off's extraction
+   * - Capacitance, all nets
+     - 98.24 pF
+     - 91.43 pF
+   * - Grounded
+     - 63.42 pF
+     - 37.70 pF
+   * - Coupling, counted on both nets of a pair
+     - 34.82 pF
+     - 53.73 pF
+   * - Coupling pairs kept
+     - 55,232
+     - 603,586
+   * - Pairs grounded at the 0.1 fF threshold
+     - 611,744, every pair under 0.1 fF
+     - 262,293, while 546,706 pairs under 0.1 fF stay
+   * - Resistance, all nets
+     - 20.80 Mohm
+     - 21.18 Mohm
+
+The median net carries 13.5% more in the router's file. The excess falls
+with the layer: sorted by the layer that carries most of their wire, nets on
+M2 read 19.4% more, on M3 11.3%, M4 9.6%, M5 7.3%, M6 4.8% and M7 0.1%. Clock
+nets read 10.8% more and the other nets 6.6% to 7.8%, whatever their fanout.
+
+The 6.81 pF consist of three parts:
+
+* 2.18 pF is counting. Both tools ground the couplings that their 0.1 fF
+  threshold removes. The router's extractor puts each on both nets, so its
+  total stays at 98.24 pF for every threshold from 0 to 1 fF. Sign-off's
+  extraction puts each on one of the two nets only, and the other net loses
+  it. With no threshold sign-off's total is 93.61 pF, and the 2.18 pF is
+  exactly half of the 4.36 pF of coupling that its threshold removes.
+* 2.87 pF is metal that only the router's extractor sees. With every
+  signal via taken out of the DEF the router's total falls by 1.42 pF and
+  sign-off's by 0.10 pF. With the standard cells also unplaced, so that their
+  pin and obstruction shapes are gone, the router's falls by another 1.56 pF
+  and sign-off's does not move.
+* 1.76 pF is left with neither vias nor cells (95.27 against 93.51 pF).
+  It lies mostly on M2 and M3, about 11% and 3% more per micron, while M7
+  reads 6% less. We did not trace it further.
+
+None of the settings that the two tools share explains the difference:
+
+* Corner of the rules. The rules file holds one model, so there is no other
+  corner or model index to choose, and the router refuses index 1.
+* Context depth. Sign-off looks five layers deep, and the router's own
+  depth gives the same total as five or ten layers. Ten layers add 0.34 pF
+  to sign-off's total. Shallower context lowers both alike (one layer: 93.57
+  and 85.55 pF).
+* Coupling search range. 10 or 20 tracks give the router's own figure, and
+  3 tracks 0.31 pF less. With no threshold in either tool, sign-off finds
+  280,826 pairs that the router does not (1.23 pF), which raises sign-off's
+  total rather than lowering it.
+* Coupling threshold. In the router's file it only moves capacitance
+  between grounded and coupling (at 0 fF it keeps 666,976 pairs).
+* Via resistance changes resistance only, and so does taking wire
+  resistance from the LEF.
+* Without the supply wires both totals fall alike, by 1.82 and 2.08 pF.
+* The router's older extraction engines give 97.26 pF.
+
+On the same netlist and constraint views, release 1.1 reads func setup at
+SS of +19.90 ps with the router's SPEF and +25.95 ps with sign-off's, and
+hold at FF of +6.95 and +7.15 ps. On release 1.0 the router's SPEF reads
+hold at FF 2.6 ps better than sign-off (+4.99 against +2.36 ps).
+
+A fix belongs to the flow of a later layout, for example sign-off's
+extraction after detailed routing, as release 1.1's hold stage and views
+already use it. Release 1.0's scripts stay as they are, so that make
+rebuilds its database and views unchanged. The figures come from
+``signoff run signoff/meq_eco.toml --only parasitics`` on release 1.1's final
+layout and from scratch extractions of the same database and DEF in both
+tools, which are not kept in the project.
+
 Check
 -----
 
