@@ -21,9 +21,12 @@ things:
   also be reported dropped, and the host then writes it again.
 * Hold at FF is at least 6 ps inside the block in both modes (below).
 
-The views of release 1.1 are built by ``make eco-views`` into
-``build/eco/layout/`` and read back by ``make eco-check-views`` as those of
-release 1.0 are.
+The top should take the views of release 1.1, which ``make eco-views``
+builds into ``build/eco/layout/``. Their SPEF (``meq.spef``), both timing
+models and both constraint views are made on sign-off's own extraction of
+the final layout, so the top reads the slack that sign-off reports (see
+Read-back against sign-off). ``make eco-check-views`` reads them back as
+``make check-views`` reads those of release 1.0.
 
 Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -83,8 +86,9 @@ column of the table names those figures for each view.
      - without taps and fill
      - nothing
    * - Parasitics
-     - ``final.spef``
-     - every routed net, extracted with the platform's rules
+     - ``final.spef`` (1.0), ``meq.spef`` (1.1)
+     - every routed net, extracted with the platform's rules by the router
+       (1.0) or by sign-off's extraction (1.1)
      - nothing
    * - Constraints
      - ``meq_func.sdc``, ``meq_shift.sdc``
@@ -116,9 +120,10 @@ Read-back
 ``make check-views`` reads the views in a fresh session of the router, as
 the top will: the platform's LEF and slow Liberty, ``meq.lef``, both
 timing models, the netlist linked as ``meq``, the SPEF and both constraint
-views. Each mode is then timed at SS. ``scripts/check_views.py`` holds the
-session's report to these rules and fails on any miss, on a missing view
-or read, and on a report line or Liberty statement that it cannot read:
+views. Each mode is then timed at SS and at FF. ``scripts/check_views.py``
+holds the session's report to these rules and fails on any miss, on a
+missing view or read, and on a report line or Liberty statement that it
+cannot read:
 
 * every view is present and every read succeeds (the GDS is only checked
   to exist),
@@ -127,7 +132,9 @@ or read, and on a report line or Liberty statement that it cannot read:
 * every LEF pin has a shape on the edge that the Ports table gives, on the
   pin layer that ``flow/settings.tcl`` sets for that edge,
 * the ``bin_`` and ``sym_`` arcs of the SS model meet the port budgets,
-  and those of the FF model the minimum port delays.
+  and those of the FF model the minimum port delays,
+* for release 1.1, the setup and hold slack of each mode at SS and FF lie
+  within 1 ps of sign-off's figures for the same layout.
 
 The budgets below, the output load and the clock uncertainties are read
 from ``signoff/meq.limits.toml``. A top that balances its tree to the
@@ -159,6 +166,81 @@ either way.
 
 Read-back against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's read-back gives sign-off's slack to within 0.6 ps in every
+mode and corner. ``make eco-check-views`` compares each figure with sign-off's
+for the same layout, which it takes from ``signoff run signoff/meq_eco.toml
+--only slack`` (or from the whole run under ``make signoff``), and fails on
+a difference over 1 ps. On the final layout of runs/08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Read-back (ps)
+     - Sign-off (ps)
+     - Difference (ps)
+   * - func
+     - SS
+     - setup
+     - +25.95
+     - +26.10
+     - -0.15
+   * - func
+     - SS
+     - hold
+     - +27.48
+     - +27.36
+     - +0.12
+   * - func
+     - FF
+     - setup
+     - +217.67
+     - +217.10
+     - +0.57
+   * - func
+     - FF
+     - hold
+     - +7.15
+     - +7.00
+     - +0.15
+   * - shift
+     - SS
+     - setup
+     - +4,713.62
+     - +4,713.67
+     - -0.05
+   * - shift
+     - SS
+     - hold
+     - +25.98
+     - +26.08
+     - -0.10
+   * - shift
+     - FF
+     - setup
+     - +4,836.07
+     - +4,836.02
+     - +0.05
+   * - shift
+     - FF
+     - hold
+     - +7.12
+     - +7.00
+     - +0.12
+
+No difference reaches 1 ps, so none was traced further. The worst func setup
+path at SS is the one below, and the hold at FF is the padded 7 ps of the
+ECO's hold stage.
+
+Release 1.0's views stay as released, on the router's own extraction. The
+two-corner read-back session, run by hand on release 1.0's built views,
+gives hold at FF of +4.99 ps in both modes against sign-off's +2.36 ps
+(runs/06), so its SPEF reads hold about 2.6 ps better than its sign-off. A top that still takes
+release 1.0 should count on sign-off's figures. :doc:`floorplan` (Extraction)
+breaks the router's extra capacitance down.
 
 On release 1.0 (runs/06) the read-back gives func setup +19.9 ps at SS and
 sign-off +26.1 ps. We measured the difference on the layout of commit
@@ -209,11 +291,9 @@ traced further. We ruled out the other suspects:
 * Derates. The view SDC carries the 5% derates and the 10% on the macros,
   and both sessions apply them.
 
-The top should take +19.9 ps. It is what the hand-off views give, because
-``final.spef`` and both timing models come from the router's extraction,
-and it is the smaller figure. Sign-off's +26.1 ps remains the block's sign-off
-figure. A top that extracts the flat layout again with OpenRCX should see
-about that.
+With its views on sign-off's extraction, release 1.1 no longer carries
+this difference. Sign-off's +26.1 ps is the block's figure, and a top that
+extracts the flat layout again with OpenRCX should see about that.
 
 Pins and placement
 ------------------
