@@ -261,3 +261,67 @@ are the findings of the release review of 1.0 that the ECO had to meet.
      - Each new flop hangs on the clock net of a register of its own group
        (CONFIG, the holding copy, the working copy).
      - clock tree check on the ECO layout
+
+Release 1.1 closure
+-------------------
+
+The release run of 1.1 left its equivalence open and four test items that no
+run reached. C1 is the cause of the open equivalence, C2 to C5 are the test
+items, each worked from the specification into the bench of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Synthesis of the patched RTL builds lane 0's four weight-update
+       products in another form than release 1.0's synthesis (17 against 78
+       AO332 cells, 227 against 199 full adders), although their text is
+       unchanged, and the equivalence check leaves their 72 registers
+       undecided against the ECO's layout, which keeps 1.0's cells. The
+       form follows any logic in front of the slicer's error register,
+       which lane 0 reads through a single delay register.
+     - medium
+     - No RTL change. The form moves with the synthesis of the whole design,
+       and no setting held all four lanes to 1.0's forms at once (runs/09).
+       The row stays in ``signoff/pending``.
+     - ``make eco-lane-cones`` (every lane register's cone equals 1.0's)
+   * - C2
+     - A domain that raises its acknowledgement in the same cycle as it
+       clears its toggles lets the far side see the acknowledgement before
+       the toggles, so a stale request can be taken as new. In simulation
+       without delays no port shows it.
+     - medium
+     - No RTL change (the RTL keeps the rule). The bench checks in both
+       domains that the acknowledgement rises only on an edge after the
+       toggles were 0.
+     - handshake check in every run of ``make eco-sim``, planted fault
+       ``seen_early.patch``
+   * - C3
+     - A second ``hresetn`` within a few ``hclk`` cycles of the end of a flag
+       handshake, with transfers queued, was not run.
+     - medium
+     - No RTL change needed. 11 more points in the run, second reset 0 to 10
+       cycles after the host flag falls, for 1 or 3 cycles.
+     - ``test=reset_after_handshake``
+   * - C4
+     - Masked weight rows were judged only through later symbols, so a
+       masked row that changes in its low bits shows late or not at all.
+     - low
+     - The bench compares every weight column that the model knows with the
+       lane's macro at each block end, and each masked row with its value
+       before the read-out.
+     - weight check in every run of ``make eco-sim``
+   * - C5
+     - A lane's combiner clock gate with its enable held at 1 changes power
+       only, and the specification gave no rule for its activity.
+     - low
+     - The specification gives the gate's pulses edge by edge, and the bench
+       checks every lane's gated clock against it.
+     - gate check in every run of ``make eco-sim``. Sign-off's mutant check
+       runs the port-level bench and still lists the mutant.
