@@ -73,6 +73,10 @@ first form against the layout and leaves the second undecided.
      - 182 of 182
      - lane 0 as above
      - 186 undecided, lanes 2 and 3 (758 s)
+   * - dont_touch on lane 0's own delay register nets, record carried over
+     - 181 of 182
+     - 15, 225, 1,313
+     - 72 undecided, lane 0
 
 The boundary on the error nets holds lane 0 in the release's form, but it
 changes 44 other records, and lane 2's update products then take the second
