@@ -463,13 +463,17 @@ Open items
   which keeps 6 ps.
 * Release 1.1 is not signed off: sign-off's equivalence check leaves 72
   registers of lane 0's weight-update products undecided
-  (``signoff/pending``, runs/07). The ECO does not touch the lanes, and an
+  (``signoff/pending``). Synthesis of the patched RTL maps those products in
+  another form than release 1.0's, and no setting held all four lanes to
+  1.0's forms at once (runs/09). The ECO does not touch the lanes, and an
   own check finds every lane register's cone equal to release 1.0's.
 * Only L = 4 is built. The cell counts at L = 3 and 6 were not taken.
 * Release 1.0 loses a COMMIT whose data phase meets the start of a compute
   reset, without a report (``test=reset_after_handshake``). Release 1.1
   reports it dropped.
-* Four mutants survive the testbench, as :doc:`verification` explains: a
-  clock gate enable held at 1 (power only), two redundant reset terms and a
-  reset value that only the first cycle after a reset shows.
+* Sign-off's mutant check still finds three survivors in release 1.1, as
+  :doc:`verification` explains: a clock gate enable held at 1 (power only),
+  a redundant reset term and a reset value that only the first cycle after
+  a reset shows. The clock gate mutant is caught by the gate check inside
+  the design, which sign-off's port-level bench cannot carry.
 
