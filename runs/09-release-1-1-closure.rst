@@ -95,56 +95,22 @@ Release 1.1's SPEF and its SS and FF timing models now come from sign-off's
 own extraction of the final layout (``build/eco/final_rc``), and the
 read-back checks them against sign-off's slack of the same layout to within
 1 ps. Before, with the router's SPEF, the read-back of 1.1 gave func setup
-+19.90 ps at SS against sign-off's +26.10 ps. After:
++19.90 ps at SS against sign-off's +26.10 ps, and FF hold +6.95 ps against
++7.00 ps. After, from ``make eco-check-views`` on the same layout:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Mode
-     - Corner
-     - Check
-     - Read-back (ps)
-     - Sign-off (ps)
-   * - func
-     - SS
-     - setup
-     - +25.95
-     - +26.10
-   * - func
-     - SS
-     - hold
-     - +27.48
-     - +27.36
-   * - func
-     - FF
-     - setup
-     - +217.67
-     - +217.10
-   * - func
-     - FF
-     - hold
-     - +7.15
-     - +7.00
-   * - shift
-     - SS
-     - setup
-     - +4,713.62
-     - +4,713.67
-   * - shift
-     - SS
-     - hold
-     - +25.98
-     - +26.08
-   * - shift
-     - FF
-     - setup
-     - +4,836.07
-     - +4,836.02
-   * - shift
-     - FF
-     - hold
-     - +7.12
-     - +7.00
+   READ-BACK AGAINST SIGN-OFF (build/eco/so-slack/report.json, ps)
+     mode   corner  check  read-back  sign-off  difference
+     func   SS      setup      25.95     26.10       -0.15  met
+     func   SS      hold       27.48     27.36       +0.12  met
+     func   FF      setup     217.67    217.10       +0.57  met
+     func   FF      hold        7.15      7.00       +0.15  met
+     shift  SS      setup    4713.62   4713.67       -0.05  met
+     shift  SS      hold       25.98     26.08       -0.10  met
+     shift  FF      setup    4836.07   4836.02       +0.05  met
+     shift  FF      hold        7.12      7.00       +0.12  met
+   CHECK VIEWS PASS
 
 Where the router's extraction differs from sign-off's is written in
 ``doc/floorplan.rst`` (Extraction). Of its 7.45% more capacitance, 2.18 pF
