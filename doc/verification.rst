@@ -719,8 +719,14 @@ after the second release. The bench then requires:
 
 With the command pending fault planted by hand, the APPLY ended OKAY at the
 first point that reached it ("AHB write 0x10 size 2: response OKAY,
-expected ERROR"). The STATUS and register rules of these points were not
-seen to fail on a bad input.
+expected ERROR"). Two more faults planted by hand in a copy of the host
+(Verilator, seed 1) make the run fail, but earlier points catch them first.
+With the address phase registers reset by the registered ``hresetn`` in
+place of the pin, an AHB assertion stops the run at the first point with
+traffic. With a reset value of 1 in SLOPE01, the register check of the
+first ``hresetn`` points fails and the run stops after 20 errors. The
+STATUS and register rules of the new points were therefore not seen to fail
+on their own.
 
 .. list-table::
    :header-rows: 1
