@@ -171,7 +171,7 @@ Release 1.1's read-back gives sign-off's slack to within 0.6 ps in every
 mode and corner. ``make eco-check-views`` compares each figure with sign-off's
 for the same layout, which it takes from ``signoff run signoff/meq_eco.toml
 --only slack`` (or from the whole run under ``make signoff``), and fails on
-a difference over 1 ps. On the final layout of runs/08:
+a difference over 1 ps. On the final layout of runs/08, which runs/09 rebuilt byte for byte:
 
 .. list-table::
    :header-rows: 1

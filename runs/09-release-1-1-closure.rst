@@ -130,3 +130,51 @@ passed 8 of 8 (226 s). Sign-off's bench runs on netlists too and may not
 reach inside the design, so these checks run under ``make eco-sim`` and in
 CI, and sign-off's mutant check still lists the clock gate mutant. The
 details are in ``doc/verification.rst``.
+
+Release run
+-----------
+
+One ``make signoff`` on a fresh clone of commit 9da81e3 with an empty build
+folder rebuilt and signed off both releases in 70 minutes 22 seconds. A
+first clone of commit 4725207 (the same sources and scripts) lay outside the
+workspace, so its lock check had nothing to compare. It was stopped during
+release 1.0's sign-off and the run was made again.
+
+.. code-block:: text
+
+   release 1.0
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 366 s
+   PASS  slack        36 of 36 items passed, 475 s
+   PASS  faults       5 of 5 items passed, 111 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   release 1.1
+   PASS  bench        16 of 16 items passed, 132 s
+   PASS  mutants      2 of 2 items passed, 352 s
+   PASS  frozen       4 of 4 items passed, 430 s
+   PASS  gatesim      24 of 24 items passed, 564 s
+   OPEN  equiv        5 of 6 items passed, 1175 s
+           error registers: 72 of 8637 registers' next states are undecided:
+           g_lane[0].u_lane.update_ii[10], ... [open]
+   PASS  rtl          7 of 7 items passed, 1225 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 184 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN meq_eco (not signed off): 30 passed; open: equiv; not applicable: antenna, rebuilt, levels
+
+Every own check passed on both releases (scan shift, four-state, SLVT,
+clock tree, bench figures, views read-back, floorplan with 0 misses, and
+for 1.1 the LEF pins, the lane cones and the read-back within 1 ps of the
+run's own slack). Both final DEFs are byte-identical to those of runs/08,
+so the layout figures of runs/08 stand: func setup +26.1 ps at SS in both
+releases, FF hold +7.0 ps in both modes for 1.1 and +2.4 ps for 1.0.
+
+Release 1.0 is signed off again. Release 1.1 is open on the equivalence of
+lane 0's update products alone and is not signed off.
+
+CI (``.ci/run``) passed on a clean clone of commit 4725207 with an empty
+HOME, 12 passed and 0 failed, in 11 minutes 44 seconds. Its new step runs
+release 1.1's bench with the checks inside the design (37 s). The commits
+after 4725207 change only documents.

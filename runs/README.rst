@@ -8,7 +8,8 @@ Cells are standard cells and macros after synthesis and placement, and
 placed cells with the tree, hold and port buffers once routed.
 
 Release 1.0 is commit c4ed604. Release 1.1, an ECO on release 1.0's routed
-layout, is commit 4d8da9f.
+layout, was first built at commit 4d8da9f, and its closure round was run at
+commit 9da81e3.
 
 RTL freeze is at commit 56b3ced, with the outline fixed at a core of
 240.624 x 120.420 um and a die of 244.944 x 124.740 um (30,554 um2). Every
@@ -129,6 +130,16 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 52,282
    * - :doc:`08-release-1-1`
      - 4d8da9f
+     - fresh clone to GDS, both releases: 1.0 PASS (30 passed), 1.1 OPEN (30 passed, equiv listed); own checks pass
+     - +26.1 (1.1), +26.1 (1.0)
+     - 0
+     - +7.0 (1.1, FF), +2.4 (1.0, FF)
+     - 0
+     - 0
+     - 8,091 (1.1), 8,075 (1.0)
+     - 52,282 (1.1), 52,100 (1.0)
+   * - :doc:`09-release-1-1-closure`
+     - 9da81e3
      - fresh clone to GDS, both releases: 1.0 PASS (30 passed), 1.1 OPEN (30 passed, equiv listed); own checks pass
      - +26.1 (1.1), +26.1 (1.0)
      - 0
