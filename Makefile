@@ -4,6 +4,11 @@ SHELL := /bin/bash
 
 include tools/meq.mk
 
+# Release 1.0's RTL and bench stand as a tree of their own. rtl/ and tb/
+# carry the newest function: release 1.1's with release 1.2's changes, and
+# the bench of release 1.1.
+REL10 := releases/1.0
+RTL10 := $(sort $(wildcard $(REL10)/rtl/*.sv))
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/meq_func.sdc constraints/meq_shift.sdc
 STAMPS := build/stamps
@@ -20,16 +25,16 @@ all: lint place equiv sim sim-verilator
 FORCE:
 
 # GENERATED RTL
-rtl/meq_sine_table.sv: scripts/gen_sine_table.py
+rtl/meq_sine_table.sv $(REL10)/rtl/meq_sine_table.sv: scripts/gen_sine_table.py
 	python3 scripts/gen_sine_table.py $@
 
-# SYNTHESIS
+# SYNTHESIS OF RELEASE 1.0
 $(STAMPS)/synth.sum: FORCE
-	@$(call stamp,$(RTL) constraints/meq_func.sdc $(SYNTH_FILES))
+	@$(call stamp,$(RTL10) constraints/meq_func.sdc $(SYNTH_FILES))
 
 build/synth/meq.v: $(STAMPS)/synth.sum
 	mkdir -p build/synth
-	$(call synthesize,build/synth,constraints/meq_func.sdc,$(RTL))
+	$(call synthesize,build/synth,constraints/meq_func.sdc,$(RTL10))
 
 synth: build/synth/meq.v
 
@@ -139,33 +144,37 @@ build/layout/%.v: build/layout/%.odb scripts/write_netlist.tcl
 EQUIV_NETLIST ?= build/layout/repair.v
 
 $(STAMPS)/equiv.sum: $(EQUIV_NETLIST) build/synth/meq.v FORCE
-	@$(call stamp,$(EQUIV_NETLIST) $(RTL) $(EQUIV_FILES))
+	@$(call stamp,$(EQUIV_NETLIST) $(RTL10) $(EQUIV_FILES))
 
 build/equiv/equivalent: $(STAMPS)/equiv.sum
-	$(call prove_equivalence,$(EQUIV_NETLIST),build/equiv,$(RTL))
+	$(call prove_equivalence,$(EQUIV_NETLIST),build/equiv,$(RTL10))
 	touch $@
 
 equiv: build/equiv/equivalent
 
-# SIMULATION
+# SIMULATION OF RELEASE 1.0
 # Every run of the bench goes through the four-state simulator, and again
-# through Verilator, which the sign-off bench uses.
+# through Verilator, which the sign-off bench uses. The tree's file list
+# names its files from the tree's own root.
 TESTS := workload host framing numerics phase reset_compute reset_host reset_both drop_saturation
-BENCH := tb/meq_tb.f
-BENCH_FILES = $(BENCH) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv)
+BENCH := build/sim/meq_tb.f
+BENCH10_FILES = $(REL10)/tb/meq_tb.f $(wildcard $(REL10)/tb/*.sv $(REL10)/tb/models/*.sv)
 
 $(STAMPS)/bench.sum: FORCE
-	@$(call stamp,$(RTL) $(BENCH_FILES))
+	@$(call stamp,$(RTL10) $(BENCH10_FILES))
 
-build/sim/%.passed: $(STAMPS)/bench.sum
+$(BENCH): $(STAMPS)/bench.sum
 	mkdir -p build/sim
+	sed 's|^|$(REL10)/|' $(REL10)/tb/meq_tb.f > $@
+
+build/sim/%.passed: $(BENCH)
 	$(call simulate,$(BENCH),meq_tb,$*,build/sim/$*.log)
 	grep -q "BENCH PASS" build/sim/$*.log
 	touch $@
 
 sim: $(TESTS:%=build/sim/%.passed)
 
-build/verilator/meq_tb: $(STAMPS)/bench.sum
+build/verilator/meq_tb: $(BENCH)
 	mkdir -p build/verilator
 	$(call verilate,$(BENCH),meq_tb,build/verilator)
 
@@ -178,6 +187,7 @@ sim-verilator: $(TESTS:%=build/verilator/%.passed)
 
 # LINT
 lint:
+	$(call lint,$(RTL10))
 	$(call lint,$(RTL))
 
 # FLOW CHECKS
@@ -217,16 +227,16 @@ check-cases:
 # before fill. Hold is then raised on sign-off's own parasitics.
 ECO := build/eco
 ECO_PATCH := eco/release_1_1.patch
-ECO_RTL = $(RTL:%=$(ECO)/src/%)
+ECO_RTL = $(RTL10:$(REL10)/%=$(ECO)/src/%)
 ECO_FILES := eco/common.tcl tools/eco_hooks.tcl flow/settings.tcl $(SDC) $(ROUTER_FILES)
 
 $(STAMPS)/eco_src.sum: FORCE
-	@$(call stamp,$(RTL) $(BENCH_FILES) $(ECO_PATCH))
+	@$(call stamp,$(RTL10) $(BENCH10_FILES) $(ECO_PATCH))
 
 $(ECO)/src/patched: $(STAMPS)/eco_src.sum
 	rm -rf $(ECO)/src
 	mkdir -p $(ECO)/src
-	cp -r rtl tb $(ECO)/src/
+	cp -r $(REL10)/rtl $(REL10)/tb $(ECO)/src/
 	patch -s -d $(ECO)/src -p1 < $(ECO_PATCH)
 	sed 's|^|$(ECO)/src/|' $(ECO)/src/tb/meq_tb.f > $(ECO)/src/meq_tb.f
 	touch $@
@@ -260,7 +270,7 @@ eco-sim: $(ECO_TESTS:%=$(ECO)/sim/%.passed) $(ECO_TESTS:%=$(ECO)/verilator/%.pas
 # equivalence proof against the ECO's layout stays within reach.
 $(ECO)/release_synth/choices.txt: build/synth/meq.v $(SYNTH_ECO_FILES)
 	mkdir -p $(ECO)/release_synth
-	$(call synthesize_recorded,$@,$(ECO)/release_synth,constraints/meq_func.sdc,$(RTL))
+	$(call synthesize_recorded,$@,$(ECO)/release_synth,constraints/meq_func.sdc,$(RTL10))
 	cmp $(ECO)/release_synth/meq.v build/synth/meq.v
 
 $(ECO)/synth/meq.v: $(ECO)/src/patched $(ECO)/release_synth/choices.txt constraints/meq_func.sdc
@@ -367,7 +377,7 @@ doc-images: build/layout/final.png $(ECO)/layout/eco.png
 # OWN CHECKS OF THE ECO
 eco-scan-sim: $(ECO)/layout/final.v $(ECO)/layout/scan_chains.tsv
 	python3 scripts/scan_shift_sim.py --netlist $(ECO)/layout/final.v --chains $(ECO)/layout/scan_chains.tsv \
-	  $(addprefix --model ,$(wildcard tb/models/fakeram*.sv)) $(addprefix --liberty ,$(CELL_LIBS)) \
+	  $(addprefix --model ,$(wildcard $(ECO)/src/tb/models/fakeram*.sv)) $(addprefix --liberty ,$(CELL_LIBS)) \
 	  --work $(ECO)/checks/scan -- $(call simulator_command,$(ECO)/checks/scan/files.f,meq_scan_tb)
 
 eco-xprop: $(ECO)/src/patched
@@ -442,11 +452,11 @@ FINAL_DEF ?= build/layout/repair.def
 
 scan-sim: $(SCAN_NETLIST)
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  $(addprefix --model ,$(wildcard tb/models/fakeram*.sv)) $(addprefix --liberty ,$(CELL_LIBS)) \
+	  $(addprefix --model ,$(wildcard $(REL10)/tb/models/fakeram*.sv)) $(addprefix --liberty ,$(CELL_LIBS)) \
 	  --work build/checks/scan -- $(call simulator_command,build/checks/scan/files.f,meq_scan_tb)
 
 xprop:
-	python3 scripts/xprop_sim.py --work build/checks/xprop -- $(call simulator_command,build/checks/xprop/files.f,meq_xprop_tb)
+	python3 scripts/xprop_sim.py --design $(REL10)/design.json --models '$(REL10)/tb/models/*.sv' --work build/checks/xprop -- $(call simulator_command,build/checks/xprop/files.f,meq_xprop_tb)
 
 slvt: $(FINAL_DEF)
 	python3 scripts/check_slvt.py $< --macro fakeram7_256x32 --macro fakeram_256x128

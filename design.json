@@ -60,7 +60,10 @@
       "+test=reset_compute",
       "+test=reset_host",
       "+test=reset_both",
-      "+test=drop_saturation"
+      "+test=drop_saturation",
+      "+test=mask_streams",
+      "+test=mask_apply_reset",
+      "+test=reset_after_handshake"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,7 +54,7 @@ module meq #(
   assign scan_out = 16'h0000;
 
   // COMPUTE CONFIGURATION
-  logic [88:0]  cfg;              // working copy, fields as in the holding copy
+  logic [92:0]  cfg;              // working copy, fields as in the holding copy
   logic         cfg_valid;
   logic [7:0]   cfg_qam;
   logic [4:0]   cfg_mu_shift;
@@ -63,14 +63,16 @@ module meq #(
   logic [4:0]   cfg_kp;
   logic [4:0]   cfg_ki;
   logic [63:0]  cfg_slope;
+  logic [3:0]   cfg_stream_mask;
 
-  assign cfg_qam      = cfg[7:0];
-  assign cfg_mu_shift = cfg[12:8];
-  assign cfg_adapt_en = cfg[13];
-  assign cfg_loop_en  = cfg[14];
-  assign cfg_kp       = cfg[19:15];
-  assign cfg_ki       = cfg[24:20];
-  assign cfg_slope    = cfg[88:25];
+  assign cfg_qam         = cfg[7:0];
+  assign cfg_mu_shift    = cfg[12:8];
+  assign cfg_adapt_en    = cfg[13];
+  assign cfg_loop_en     = cfg[14];
+  assign cfg_kp          = cfg[19:15];
+  assign cfg_ki          = cfg[24:20];
+  assign cfg_slope       = cfg[88:25];
+  assign cfg_stream_mask = cfg[92:89];
 
   // BIN BUFFER
   logic         slot_valid;
@@ -182,6 +184,7 @@ module meq #(
     .slot_last    (slot_last),
     .stream_sum   (lane_sum[4]),
     .qam          (cfg_qam),
+    .stream_mask  (cfg_stream_mask),
     .err_valid    (err_valid),
     .err_stream   (err_stream),
     .err_data     (err_data),
@@ -215,7 +218,7 @@ module meq #(
   logic         c_seen_h;
   logic         cfg_req;
   logic         cfg_ack;
-  logic [88:0]  cfg_hold;
+  logic [92:0]  cfg_hold;
   logic         wt_req;
   logic         wt_ack;
   logic [137:0] wt_hold;

@@ -24,7 +24,7 @@ module meq_host (
   input  logic         c_seen_h,
 
   output logic         cfg_req,
-  output logic [88:0]  cfg_hold,
+  output logic [92:0]  cfg_hold,
   input  logic         cfg_ack,
   output logic         wt_req,
   output logic [137:0] wt_hold,
@@ -177,6 +177,7 @@ module meq_host (
   logic [4:0]  mu_shift;
   logic        adapt_en;
   logic        loop_en;
+  logic [3:0]  stream_mask;
   logic [4:0]  kp;
   logic [4:0]  ki;
   logic [31:0] slope01;
@@ -186,15 +187,17 @@ module meq_host (
 
   always_ff @(posedge hclk) begin
     if (reset) begin
-      qam      <= '0;
-      mu_shift <= '0;
-      adapt_en <= 1'b0;
-      loop_en  <= 1'b0;
+      qam         <= '0;
+      mu_shift    <= '0;
+      adapt_en    <= 1'b0;
+      loop_en     <= 1'b0;
+      stream_mask <= '0;
     end else if (write_config) begin
-      qam      <= ahb_hwdata[7:0];
-      mu_shift <= ahb_hwdata[12:8];
-      adapt_en <= ahb_hwdata[16];
-      loop_en  <= ahb_hwdata[17];
+      qam         <= ahb_hwdata[7:0];
+      mu_shift    <= ahb_hwdata[12:8];
+      adapt_en    <= ahb_hwdata[16];
+      loop_en     <= ahb_hwdata[17];
+      stream_mask <= ahb_hwdata[23:20];
     end
   end
 
@@ -369,10 +372,12 @@ module meq_host (
     end
   end
 
+  // A COMMIT in its data phase is a request already, so a compute reset seen
+  // in that cycle drops it with a report as it does a queued or sent one.
   always_ff @(posedge hclk) begin
     if (reset) begin
       weight_dropped <= 1'b0;
-    end else if (compute_in_reset & weight_pending) begin
+    end else if (compute_in_reset & (weight_pending | command_weight)) begin
       weight_dropped <= 1'b1;
     end else if (write_status & ahb_hwdata[4]) begin
       weight_dropped <= 1'b0;
@@ -393,7 +398,7 @@ module meq_host (
   );
 
   always_ff @(posedge config_hold_clk) begin
-    cfg_hold <= {slope23, slope01, ki, kp, loop_en, adapt_en, mu_shift, qam};
+    cfg_hold <= {stream_mask, slope23, slope01, ki, kp, loop_en, adapt_en, mu_shift, qam};
   end
 
   meq_clock_gate u_gate_weight_hold (
@@ -463,7 +468,7 @@ module meq_host (
     ahb_hrdata = '0;
     if (read_phase) begin
       case (data_index)
-        5'(CONFIG):       ahb_hrdata = {14'd0, loop_en, adapt_en, 3'd0, mu_shift, qam};
+        5'(CONFIG):       ahb_hrdata = {8'd0, stream_mask, 2'd0, loop_en, adapt_en, 3'd0, mu_shift, qam};
         5'(LOOP):         ahb_hrdata = {19'd0, ki, 3'd0, kp};
         5'(SLOPE01):      ahb_hrdata = slope01;
         5'(SLOPE23):      ahb_hrdata = slope23;

@@ -10,7 +10,7 @@ module meq_link (
   output logic         c_seen_h,
 
   input  logic         cfg_req,
-  input  logic [88:0]  cfg_hold,
+  input  logic [92:0]  cfg_hold,
   output logic         cfg_ack,
   input  logic         wt_req,
   input  logic [137:0] wt_hold,
@@ -20,7 +20,7 @@ module meq_link (
   input  logic         snap_ack,
 
   input  logic         datapath_busy,
-  output logic [88:0]  cfg,
+  output logic [92:0]  cfg,
   output logic         cfg_valid,
   output logic [3:0]   host_write,
   output logic [7:0]   host_bin,

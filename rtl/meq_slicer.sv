@@ -9,6 +9,7 @@ module meq_slicer (
   input  logic        slot_last,
   input  logic [53:0] stream_sum,
   input  logic [7:0]  qam,
+  input  logic [3:0]  stream_mask,
   output logic        err_valid,
   output logic [1:0]  err_stream,
   output logic [19:0] err_data,
@@ -219,8 +220,17 @@ module meq_slicer (
     .gated_clk   (error_clk)
   );
 
+  // A masked stream's error is zero, so it adapts nothing and adds nothing
+  // to the detectors or to E. Its symbols still leave.
   always_ff @(posedge error_clk) begin
-    err_data                  <= {round_saturate(difference_q), round_saturate(difference_i)};
+    if (stream_mask[slice_stream]) begin
+      err_data <= '0;
+    end else begin
+      err_data <= {round_saturate(difference_q), round_saturate(difference_i)};
+    end
+  end
+
+  always_ff @(posedge error_clk) begin
     symbol_hold[slice_stream] <= {symbol_q, symbol_i};
   end
 

@@ -1,5 +1,5 @@
 include = "signoff/meq.limits.toml"
-design = "design.json"
+design = "releases/1.0/design.json"
 
 [files]
 synth = "build/synth/meq.v"
@@ -16,11 +16,11 @@ sdc = ["constraints/meq_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+model = ["releases/1.0/tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["releases/1.0/tb/models/fakeram_256x128.sv"]
 
 # SCAN
 [[inserted]]
@@ -67,23 +67,23 @@ to = ["u_host.snapshot"]
 reason = "the snapshot stays unchanged until its acknowledge, and the host side loads it only when the synchronized request toggle differs from its acknowledge"
 
 # PLANTED FAULTS
-# Each patch must make some bench run fail.
+# Each patch goes to release 1.0's own tree and must make some bench run fail.
 [[fault]]
-patch = "tests/faults/slicer_tie.patch"
+patch = "tests/faults/release_1_0/slicer_tie.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/framing_window.patch"
+patch = "tests/faults/release_1_0/framing_window.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/command_pending.patch"
+patch = "tests/faults/release_1_0/command_pending.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/adapt_gate.patch"
+patch = "tests/faults/release_1_0/adapt_gate.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/config_busy.patch"
+patch = "tests/faults/release_1_0/config_busy.patch"
 fails = "bench"

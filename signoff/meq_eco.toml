@@ -19,11 +19,11 @@ sdc = ["constraints/meq_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
+model = ["build/eco/src/tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["build/eco/src/tb/models/fakeram_256x128.sv"]
 
 # RELEASE 1.0 AS THE START
 # The edit adds cells on free sites of release 1.0's routed layout before
@@ -78,47 +78,47 @@ to = ["u_host.snapshot"]
 reason = "the snapshot stays unchanged until its acknowledge, and the host side loads it only when the synchronized request toggle differs from its acknowledge"
 
 # PLANTED FAULTS
-# Each patch goes to the release's sources, which the build copies and
-# patches again, and must make some bench run fail.
+# Each patch goes to release 1.0's tree, which the build copies and
+# patches again with release 1.1's patch, and must make some bench run fail.
 [[fault]]
-patch = "tests/faults/slicer_tie.patch"
+patch = "tests/faults/release_1_0/slicer_tie.patch"
 build = "make build/eco/src/patched"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/framing_window.patch"
+patch = "tests/faults/release_1_0/framing_window.patch"
 build = "make build/eco/src/patched"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/command_pending.patch"
+patch = "tests/faults/release_1_0/command_pending.patch"
 build = "make build/eco/src/patched"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/adapt_gate.patch"
+patch = "tests/faults/release_1_0/adapt_gate.patch"
 build = "make build/eco/src/patched"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/config_busy.patch"
+patch = "tests/faults/release_1_0/config_busy.patch"
 build = "make build/eco/src/patched"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/flag_no_wait.patch"
+patch = "tests/faults/release_1_0/flag_no_wait.patch"
 build = "make build/eco/src/patched"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/far_seen_reset.patch"
+patch = "tests/faults/release_1_0/far_seen_reset.patch"
 build = "make build/eco/src/patched"
 fails = "bench"
 
 # No port shows this one, so the bench's check of the handshake signals,
 # which only the make runs carry, must catch it.
 [[fault]]
-patch = "tests/faults/seen_early.patch"
+patch = "tests/faults/release_1_0/seen_early.patch"
 build = "make build/eco/src/patched"
 command = "make build/eco/verilator/reset_host.passed"
 says = "acknowledgement rose on the edge that cleared a toggle"

@@ -125,6 +125,7 @@ package meq_model_pkg;
     longint      block_energy;
     longint      block_detector [4];
     bit          block_used_unknown;
+    int          block_rows_changed [4];   // bins in which row W[c] changed
 
     longint      largest_rotated;     // largest derotated component so far
 
@@ -202,6 +203,7 @@ package meq_model_pkg;
       int     kp;
       int     ki;
       int     slope [4];
+      bit     masked [4];
       longint rot_i [4];
       longint rot_q [4];
       longint w_i [4][4];
@@ -222,6 +224,8 @@ package meq_model_pkg;
 
       for (int c = 0; c < 4; c++) begin
         constellation[c] = int'(cfg.config_word[2*c +: 2]);
+        masked[c] = cfg.config_word[20 + c];
+        block_rows_changed[c] = 0;
       end
       mu_shift = int'(cfg.config_word[12:8]);
       adapt_en = cfg.config_word[16];
@@ -276,6 +280,10 @@ package meq_model_pkg;
           d_q = decide(y_q, constellation[c]);
           err_i[c] = sat(rnd(d_i * 4096 - y_i, 12), 10);
           err_q[c] = sat(rnd(d_q * 4096 - y_q, 12), 10);
+          if (masked[c]) begin
+            err_i[c] = 0;
+            err_q[c] = 0;
+          end
           block_symbols[k][20*c +: 10]    = sym_i[9:0];
           block_symbols[k][20*c+10 +: 10] = sym_q[9:0];
           block_energy += err_i[c] * err_i[c] + err_q[c] * err_q[c];
@@ -294,12 +302,26 @@ package meq_model_pkg;
 
         // weight update
         if (adapt_en) begin
+          bit changed [4];
+          changed = '{default: 0};
           for (int a = 0; a < 4; a++) begin
             for (int c = 0; c < 4; c++) begin
+              longint old_i;
+              longint old_q;
+              old_i = weight_i[k][c][a];
+              old_q = weight_q[k][c][a];
               update_i = err_i[c] * rot_i[a] + err_q[c] * rot_q[a];
               update_q = err_q[c] * rot_i[a] - err_i[c] * rot_q[a];
               weight_i[k][c][a] = sat(weight_i[k][c][a] + rnd(update_i, mu_shift), 16);
               weight_q[k][c][a] = sat(weight_q[k][c][a] + rnd(update_q, mu_shift), 16);
+              if (weight_i[k][c][a] != old_i || weight_q[k][c][a] != old_q) begin
+                changed[c] = 1;
+              end
+            end
+          end
+          for (int c = 0; c < 4; c++) begin
+            if (changed[c]) begin
+              block_rows_changed[c]++;
             end
           end
         end

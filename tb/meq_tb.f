@@ -17,3 +17,6 @@ rtl/meq_host.sv
 rtl/meq.sv
 tb/meq_model_pkg.sv
 tb/meq_tb.sv
+tb/meq_handshake_check.sv
+tb/meq_gate_check.sv
+tb/meq_weight_check.sv
