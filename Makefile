@@ -414,6 +414,200 @@ eco-scan-enable-report: $(ECO)/layout/scan_enable_ss.rpt $(ECO)/layout/scan_enab
 eco-route-logs: $(ECO)/layout/final.odb
 	$(call check_logs,$(ECO)/layout/edit.log $(ECO)/layout/hold.log $(ECO)/layout/final.log)
 
+# RELEASE 1.2
+# Release 1.1's function, with release 1.2's power changes, laid out anew
+# from its own synthesis at release 1.0's outline and pins. The flow is
+# release 1.0's up to the repair on the router's extraction; then sign-off
+# extracts the layout, and the last hold padding and setup check run on its
+# files before fill.
+PWR := build/power
+PWR_ENV = MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_NETLIST=$(PWR)/synth/meq.v
+
+$(STAMPS)/power_synth.sum: FORCE
+	@$(call stamp,$(RTL) constraints/meq_func.sdc $(SYNTH_FILES))
+
+$(PWR)/synth/meq.v: $(STAMPS)/power_synth.sum
+	mkdir -p $(PWR)/synth
+	$(call synthesize,$(PWR)/synth,constraints/meq_func.sdc,$(RTL))
+
+define power_stage
+$(STAMPS)/power_$(1).sum: $(2) FORCE
+	@$$(call stamp,$(2) flow/settings.tcl flow/$(1).tcl $(SDC) $(ROUTER_FILES))
+
+$(PWR)/layout/$(1).odb: $(STAMPS)/power_$(1).sum
+	mkdir -p $(PWR)/layout
+	$(PWR_ENV) $$(call route,flow/$(1).tcl,$(PWR)/layout/$(1).log)
+endef
+
+$(eval $(call power_stage,floorplan,$(PWR)/synth/meq.v))
+$(eval $(call power_stage,scan_swap,$(PWR)/layout/floorplan.odb))
+$(eval $(call power_stage,pdn,$(PWR)/layout/scan_swap.odb))
+$(eval $(call power_stage,slice_plan,$(PWR)/layout/pdn.odb))
+$(eval $(call power_stage,global_place,$(PWR)/layout/slice_plan.odb))
+$(eval $(call power_stage,scan_stitch,$(PWR)/layout/global_place.odb))
+$(eval $(call power_stage,detail_place,$(PWR)/layout/scan_stitch.odb))
+$(eval $(call power_stage,repair,$(PWR)/layout/detail_place.odb))
+$(eval $(call power_stage,cts,$(PWR)/layout/repair.odb))
+$(eval $(call power_stage,global_route,$(PWR)/layout/cts.odb))
+$(eval $(call power_stage,detail_route,$(PWR)/layout/global_route.odb))
+$(eval $(call power_stage,eco,$(PWR)/layout/detail_route.odb))
+
+power-place: $(PWR)/layout/repair.odb
+
+$(PWR)/layout/eco.def $(PWR)/layout/cts_scan_chains.tsv $(PWR)/layout/repair.def: $(PWR)/layout/eco.odb ;
+
+# Sign-off's extraction of the routed layout, on which the last hold
+# padding and setup check run.
+$(STAMPS)/power_rc.sum: $(PWR)/layout/eco.odb FORCE
+	@$(call stamp,$(PWR)/layout/eco.def signoff/meq_power.toml)
+
+$(PWR)/rc/done: $(STAMPS)/power_rc.sum
+	signoff run signoff/meq_power.toml -D layout=eco --only parasitics --out $(PWR)/rc
+	touch $@
+
+$(STAMPS)/power_hold.sum: $(PWR)/rc/done FORCE
+	@$(call stamp,$(PWR)/layout/eco.def $(PWR)/rc/parasitics/SS.spef $(PWR)/rc/parasitics/FF.spef \
+	  flow/hold.tcl eco/common.tcl tools/eco_hooks.tcl flow/settings.tcl $(SDC) $(ROUTER_FILES))
+
+$(PWR)/layout/hold.odb: $(STAMPS)/power_hold.sum
+	$(PWR_ENV) MEQ_SIGNOFF_RC=$(PWR)/rc/parasitics $(call route,flow/hold.tcl,$(PWR)/layout/hold.log)
+
+$(STAMPS)/power_final.sum: $(PWR)/layout/hold.odb FORCE
+	@$(call stamp,$(PWR)/layout/hold.def flow/final.tcl flow/settings.tcl $(ROUTER_FILES))
+
+$(PWR)/layout/final.odb: $(STAMPS)/power_final.sum
+	$(PWR_ENV) MEQ_FINAL_FROM=hold $(call route,flow/final.tcl,$(PWR)/layout/final.log)
+
+$(PWR)/layout/final.def $(PWR)/layout/final.v $(PWR)/layout/final.spef $(PWR)/layout/clock_tree.rpt: \
+  $(PWR)/layout/final.odb ;
+
+power-route: $(PWR)/layout/final.odb
+
+$(PWR)/layout/final.gds: $(PWR)/layout/final.odb flow/gds.py
+	MEQ_LAYOUT_DIR=$(PWR)/layout $(PYTHON_EXE) flow/gds.py
+
+# Views on sign-off's extraction of the final layout, as for release 1.1.
+$(STAMPS)/power_final_rc.sum: $(PWR)/layout/final.odb FORCE
+	@$(call stamp,$(PWR)/layout/final.def signoff/meq_power.toml)
+
+$(PWR)/final_rc/done: $(STAMPS)/power_final_rc.sum
+	signoff run signoff/meq_power.toml --only parasitics --out $(PWR)/final_rc
+	touch $@
+
+PWR_RC := $(PWR)/final_rc/parasitics
+
+$(PWR)/layout/meq.spef: $(PWR)/final_rc/done
+	cp $(PWR_RC)/SS.spef $@
+
+$(PWR)/layout/meq_%.lib: $(PWR)/layout/final.odb $(PWR)/final_rc/done flow/abstract.tcl
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SIGNOFF_RC=$(PWR_RC) MEQ_CORNER=$* \
+	  $(call route,flow/abstract.tcl,$(PWR)/layout/abstract_$*.log)
+
+$(PWR)/layout/meq.lef: $(PWR)/layout/meq_ss.lib
+
+$(PWR)/layout/meq_func.sdc $(PWR)/layout/meq_shift.sdc: $(PWR)/layout/meq_%.sdc: \
+  $(PWR)/layout/final.odb $(PWR)/final_rc/done flow/mode_sdc.tcl constraints/meq_%.sdc
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SIGNOFF_RC=$(PWR_RC) MEQ_MODE=$* \
+	  $(call route,flow/mode_sdc.tcl,$(PWR)/layout/mode_sdc_$*.log)
+
+power-views: $(PWR)/layout/final.gds $(PWR)/layout/meq.lef $(PWR)/layout/meq_ss.lib $(PWR)/layout/meq_ff.lib \
+  $(PWR)/layout/final.v $(PWR)/layout/meq.spef $(PWR)/layout/meq_func.sdc $(PWR)/layout/meq_shift.sdc
+
+$(STAMPS)/power_slack.sum: $(PWR)/layout/final.odb FORCE
+	@$(call stamp,$(PWR)/layout/final.def signoff/meq_power.toml signoff/meq.limits.toml $(SDC))
+
+$(PWR)/so-slack/report.json: $(STAMPS)/power_slack.sum
+	signoff run signoff/meq_power.toml --only slack --out $(PWR)/so-slack
+
+PWR_SIGNOFF_REPORT ?= $(PWR)/so-slack/report.json
+
+power-check-views: power-views $(PWR_SIGNOFF_REPORT)
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SPEF_VIEW=meq.spef \
+	  $(call route,scripts/check_views.tcl,$(PWR)/layout/check_views.log)
+	$(call check_logs,$(PWR)/layout/check_views.log)
+	python3 scripts/check_views.py --report $(PWR)/layout/check_views.rpt --signoff $(PWR_SIGNOFF_REPORT)
+
+$(PWR)/layout/final.png: $(PWR)/layout/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_STAGE=final openroad -exit -no_init flow/picture.tcl > $(PWR)/layout/picture.log 2>&1
+
+$(PWR)/layout/global_route_congestion.png: $(PWR)/layout/global_route.odb flow/congestion.tcl
+	QT_QPA_PLATFORM=offscreen MEQ_LAYOUT_DIR=$(PWR)/layout openroad -exit -no_init flow/congestion.tcl > $(PWR)/layout/congestion.log 2>&1
+
+power-pictures: $(PWR)/layout/final.png $(PWR)/layout/global_route_congestion.png
+
+power-route-logs: $(PWR)/layout/final.odb
+	$(call check_logs,$(addprefix $(PWR)/layout/,$(STAGES:%=%.log) $(ROUTE_STAGES:%=%.log) hold.log))
+
+# The bench of release 1.1, locked, with the checks inside the design that
+# the make runs add (tb/meq_tb.f). A failing run prints its first errors.
+PWR_TESTS := $(TESTS) mask_streams mask_apply_reset reset_after_handshake
+PWR_BENCH := tb/meq_tb.f
+PWR_BENCH_FILES = $(PWR_BENCH) $(wildcard tb/*.sv tb/models/*.sv)
+
+$(STAMPS)/power_bench.sum: FORCE
+	@$(call stamp,$(RTL) $(PWR_BENCH_FILES))
+
+$(PWR)/sim/%.passed: $(STAMPS)/power_bench.sum
+	mkdir -p $(PWR)/sim
+	$(call simulate,$(PWR_BENCH),meq_tb,$*,$(PWR)/sim/$*.log) || { grep -m 5 ERROR $(PWR)/sim/$*.log; exit 1; }
+	grep -q "BENCH PASS" $(PWR)/sim/$*.log || { grep -m 5 ERROR $(PWR)/sim/$*.log; exit 1; }
+	touch $@
+
+$(PWR)/verilator/meq_tb: $(STAMPS)/power_bench.sum
+	mkdir -p $(PWR)/verilator
+	$(call verilate,$(PWR_BENCH),meq_tb,$(PWR)/verilator)
+
+$(PWR)/verilator/%.passed: $(PWR)/verilator/meq_tb
+	$(PWR)/verilator/meq_tb +test=$* > $(PWR)/verilator/$*.log 2>&1 || { grep -m 5 ERROR $(PWR)/verilator/$*.log; exit 1; }
+	grep -q "BENCH PASS" $(PWR)/verilator/$*.log || { grep -m 5 ERROR $(PWR)/verilator/$*.log; exit 1; }
+	touch $@
+
+power-sim: $(PWR_TESTS:%=$(PWR)/sim/%.passed) $(PWR_TESTS:%=$(PWR)/verilator/%.passed)
+
+# POWER WINDOW
+# The locked bench's workload run with a probe bound in from outside, which
+# prints the times of the first output symbol and the last input bin. These
+# are written by hand into signoff/window.toml, with this line beside them.
+$(PWR)/window/meq_tb: $(STAMPS)/power_bench.sum scripts/power_window.sv
+	mkdir -p $(PWR)/window
+	grep -v '_check.sv$$' $(PWR_BENCH) > $(PWR)/window/files.f
+	echo scripts/power_window.sv >> $(PWR)/window/files.f
+	$(call verilate,$(PWR)/window/files.f,meq_tb,$(PWR)/window)
+
+power-window: $(PWR)/window/meq_tb
+	$(PWR)/window/meq_tb +test=workload > $(PWR)/window/workload.log 2>&1
+	grep -q "BENCH PASS" $(PWR)/window/workload.log
+	grep "^WINDOW" $(PWR)/window/workload.log
+
+# OWN CHECKS OF RELEASE 1.2
+power-scan-sim: $(PWR)/layout/final.v $(PWR)/layout/cts_scan_chains.tsv
+	python3 scripts/scan_shift_sim.py --netlist $(PWR)/layout/final.v --chains $(PWR)/layout/cts_scan_chains.tsv \
+	  $(addprefix --model ,$(wildcard tb/models/fakeram*.sv)) $(addprefix --liberty ,$(CELL_LIBS)) \
+	  --work $(PWR)/checks/scan -- $(call simulator_command,$(PWR)/checks/scan/files.f,meq_scan_tb)
+
+power-xprop:
+	python3 scripts/xprop_sim.py --design design.json --models 'tb/models/*.sv' --work $(PWR)/checks/xprop -- \
+	  $(call simulator_command,$(PWR)/checks/xprop/files.f,meq_xprop_tb)
+
+power-slvt: $(PWR)/layout/final.def
+	python3 scripts/check_slvt.py $< --macro fakeram7_256x32 --macro fakeram_256x128
+
+power-clock-tree: $(PWR)/layout/clock_tree.rpt
+	python3 scripts/check_clock_tree.py $<
+
+power-bench-figures: $(PWR)/sim/workload.passed
+	python3 scripts/check_bench_figures.py $(PWR)/sim/workload.log
+
+# The top keeps its floorplan, so release 1.2's pins must equal release 1.0's.
+power-lef-pins: build/layout/meq.lef $(PWR)/layout/meq.lef
+	python3 scripts/compare_lef_pins.py build/layout/meq.lef $(PWR)/layout/meq.lef
+
+power-floorplan: $(PWR)/layout/final.def
+	python3 scripts/check_floorplan.py --def $(PWR)/layout/final.def --sites $(PWR)/layout/slice_sites.tsv
+
+power-own-checks: power-scan-sim power-xprop power-slvt power-clock-tree power-bench-figures power-check-views \
+  power-lef-pins power-floorplan
+
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the
 # project's own checks on the final layout.

@@ -1,7 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set clock_tree_built 1
-read_stage_corners eco
+# The stage before fill: the ECO stage, or the hold stage on sign-off's
+# parasitics where a release has one.
+set final_from eco
+if {[info exists ::env(MEQ_FINAL_FROM)]} { set final_from $::env(MEQ_FINAL_FROM) }
+read_stage_corners $final_from
 
 # FILL
 filler_placement $fill_cells
