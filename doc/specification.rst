@@ -553,3 +553,26 @@ low up to and including the edge that samples it high. It pulses at no other edg
 while ``scan_en`` is low. Within a block the windows of successive bins
 overlap, so the gate stays open from the first bin's window to the last
 bin's, and it is closed between blocks and while no block is read out.
+
+Release 1.2 adds gates to three groups whose stage clock ran in every cycle
+of a read-out while their registers load in one or two cycles of each slot.
+Each is stated like the combiner's, for a bin whose cycle t0 is given in the
+pipeline table, and each gate pulses at every slot of a read-out, masked
+streams and missing bins included, since the pipeline runs for every slot:
+
+* Field c (0 to 3) of lane l's updated column, the 32 bits that hold the
+  new W[c][l]. The gate of field 0 pulses at the edge that ends cycle
+  t0 + l + 17, which registers the new W[0][l] in cycle t0 + l + 18. The
+  gate of field c from 1 to 3 pulses at that edge too, which copies the
+  field from the re-read column, and at the edge that ends cycle
+  t0 + l + 17 + c, which registers the new W[c][l] in cycle t0 + l + 18 + c.
+* Lane l's block sum of the detector pulses at the edge that ends cycle
+  t0 + l + 22, which registers the sum in cycle t0 + l + 23.
+* Stream c's entry of the slicer's symbol hold pulses at the edge that ends
+  cycle t0 + 12 + c, which registers the symbol of stream c in cycle
+  t0 + 13 + c.
+
+Each of these gates also pulses at every edge that ends a cycle in which the
+registered copy of ``rst_n`` is low, as the combiner's does, and at no other
+edge while ``scan_en`` is low. No host write, APPLY or load in the gap
+reaches these registers, so no other term enters their enables.

@@ -406,21 +406,35 @@ module meq_lane #(
 
   // Stream 0 takes the untouched streams from the stored column, so that
   // the next slot's re-read can replace the stored column in the meantime.
-  always_ff @(posedge adapt_clk) begin
-    if (rounded_valid) begin
-      if (rounded_stream == 2'd0) begin
-        updated_column <= {stored_column[127:32], new_weight_q, new_weight_i};
-      end else begin
-        // Constant part-selects, because a variable one is read into a
-        // shift by a negative amount that Verilator mis-evaluates.
-        for (int stream = 1; stream < 4; stream++) begin
-          if (rounded_stream == 2'(stream)) begin
-            updated_column[32*stream +: 32] <= {new_weight_q, new_weight_i};
-          end
+  // Each 32-bit field has a clock gate of its own, which opens only where
+  // the field loads: field 0 with stream 0, field c (1 to 3) with stream 0,
+  // which copies it from the stored column, and with stream c. The adapt
+  // clock ran in every cycle of a read-out, while a field loads in one or two
+  // of each slot's four. Each gate is forced open in reset and opened by
+  // scan_en in test.
+  logic [31:0] updated_field [0:3];
+  logic [3:0]  column_clk;
+
+  for (genvar field = 0; field < 4; field++) begin : g_column
+    meq_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      ((rounded_valid & (rounded_stream == 2'd0 || rounded_stream == 2'(field))) | ~rst_n_q),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk[field])
+    );
+
+    always_ff @(posedge column_clk[field]) begin
+      if (rounded_valid) begin
+        if (rounded_stream == 2'd0) begin
+          updated_field[field] <= (field == 0) ? {new_weight_q, new_weight_i} : stored_column[32*field +: 32];
+        end else if (rounded_stream == 2'(field)) begin
+          updated_field[field] <= {new_weight_q, new_weight_i};
         end
       end
     end
   end
+
+  assign updated_column = {updated_field[3], updated_field[2], updated_field[1], updated_field[0]};
 
   // PHASE DETECTOR
   // The 13x25 product is split at bit 12 of p into two 13x13 products.
@@ -470,7 +484,20 @@ module meq_lane #(
   assign detector_base = accumulate_flags[1] ? 48'sd0 : $signed(detector_sum);
   assign detector_add  = accumulate_flags[2] ? 48'(detector_term) : 48'sd0;
 
-  always_ff @(posedge detect_clk) begin
+  // The block sum loads once in each slot, while the detector's clock runs
+  // in every cycle of a read-out, so it has a gate of its own that opens only
+  // in the cycle in which it loads. The gate is forced open in reset and
+  // opened by scan_en in test.
+  logic sum_clk;
+
+  meq_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (slot_delay[ACCUMULATE_CYCLE] | ~rst_n_q),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (slot_delay[ACCUMULATE_CYCLE]) begin
       detector_sum <= detector_base + detector_add;
     end

@@ -230,8 +230,25 @@ module meq_slicer (
     end
   end
 
-  always_ff @(posedge error_clk) begin
-    symbol_hold[slice_stream] <= {symbol_q, symbol_i};
+  // Each stream's entry of the symbol hold loads once in each slot, while
+  // the error clock runs in every cycle of a read-out, so each entry has a
+  // gate of its own that opens only where that stream is sliced. Each gate
+  // is forced open in reset and opened by scan_en in test.
+  for (genvar stream = 0; stream < 4; stream++) begin : g_hold
+    logic hold_clk;
+
+    meq_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      ((slice_valid & slice_stream == 2'(stream)) | ~rst_n_q),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      if (slice_stream == 2'(stream)) begin
+        symbol_hold[stream] <= {symbol_q, symbol_i};
+      end
+    end
   end
 
   always_ff @(posedge error_clk) begin
