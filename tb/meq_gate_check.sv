@@ -1,11 +1,13 @@
-// Pulses of a lane's gated combiner clock against the read-out and the compute reset.
+// Pulses of a lane's gated clocks against the read-out and the compute reset.
 module meq_gate_check #(
   parameter int LANE = 0
 ) (
-  input  logic clk,
-  input  logic combiner_clk,
-  input  logic rst_n_q,
-  input  logic scan_en
+  input  logic       clk,
+  input  logic       combiner_clk,
+  input  logic [3:0] column_clk,
+  input  logic       sum_clk,
+  input  logic       rst_n_q,
+  input  logic       scan_en
 );
 
   import meq_model_pkg::*;
@@ -46,11 +48,39 @@ module meq_gate_check #(
     pulsed = 0;
   end
 
+  // UPDATED COLUMN FIELDS
+  // Every field loads with stream 0, field 0 the new W[0][l] and the others
+  // the re-read column, and field c from 1 to 3 again with stream c.
+  for (genvar field = 0; field < 4; field++) begin : g_field
+    meq_slot_gate_check #(
+      .FIRST_OFFSET  (LANE + 17),
+      .SECOND_OFFSET ((field == 0) ? -1 : LANE + 17 + field)
+    ) u_field_check (
+      .clk       (clk),
+      .gated_clk (column_clk[field]),
+      .rst_n_q   (rst_n_q),
+      .scan_en   (scan_en)
+    );
+  end
+
+  // DETECTOR BLOCK SUM
+  meq_slot_gate_check #(
+    .FIRST_OFFSET (LANE + 22)
+  ) u_sum_check (
+    .clk       (clk),
+    .gated_clk (sum_clk),
+    .rst_n_q   (rst_n_q),
+    .scan_en   (scan_en)
+  );
+
 endmodule
 
 bind meq_lane meq_gate_check #(.LANE(LANE)) u_gate_check (
   .clk          (clk),
   .combiner_clk (combiner_clk),
+  .column_clk   ({g_column[3].u_column_gate.gated_clk, g_column[2].u_column_gate.gated_clk,
+                  g_column[1].u_column_gate.gated_clk, g_column[0].u_column_gate.gated_clk}),
+  .sum_clk      (u_sum_gate.gated_clk),
   .rst_n_q      (rst_n_q),
   .scan_en      (scan_en)
 );

@@ -18,5 +18,7 @@ rtl/meq.sv
 tb/meq_model_pkg.sv
 tb/meq_tb.sv
 tb/meq_handshake_check.sv
+tb/meq_slot_gate_check.sv
 tb/meq_gate_check.sv
+tb/meq_hold_check.sv
 tb/meq_weight_check.sv
