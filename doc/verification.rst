@@ -301,7 +301,15 @@ through the bench's own error count, so a failure ends the run in
      - ``combiner_clk`` pulses, with ``scan_en`` low, exactly at the edges
        that end cycles t0 + l + 5 to t0 + l + 9 of every slot read out, and
        at the edges that end cycles with ``rst_n_q`` low. A compute reset
-       ends the read-out's window. Judged from the first reset on
+       ends the read-out's window. Judged from the first reset on. Release
+       1.2 adds the four field gates of the updated column and the gate of
+       the detector's block sum, each judged by the same rule at its own
+       edges (``tb/meq_slot_gate_check.sv``)
+   * - ``tb/meq_hold_check.sv``
+     - ``meq_slicer``
+     - Each of the four symbol-hold clocks pulses, with ``scan_en`` low,
+       exactly at its stream's edge of every slot read out and at the edges
+       that end cycles with ``rst_n_q`` low (release 1.2)
    * - ``tb/meq_weight_check.sv``
      - ``meq_tb``
      - At each block end that no compute reset cut, every column whose
@@ -323,6 +331,45 @@ once on a bad input in a copy of the RTL:
   ``workload`` fails at its first block end ("weight macro 0 bin 0 row 2
   holds ffec500d, model ffec500c"), and ``mask_streams``, whose block 0
   masks stream 2, also fails the masked-row comparison.
+
+Release 1.2 gates
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 gives the updated column, the detector's block sum and the
+slicer's symbol hold clock gates of their own (``g_column[c].u_column_gate``
+and ``u_sum_gate`` in each lane, ``g_hold[c].u_hold_gate`` in the slicer).
+The Test section of :doc:`specification` gives each gate's edges from the
+bin's t0 in the pipeline table, and we check every new gate at every ``clk``
+edge from the first reset on. A gate that opens where the rule names no
+edge, or stays closed where it names one, fails the run. The rule is applied
+to all 256 slots of a read-out, masked streams and missing bins included,
+and a compute reset ends the read-out's slots as it does for the combiner.
+
+All twelve runs pass with these checks in Verilator and in the four-state
+simulator (``make -j2 power-sim``), and again with seeds 2 to 7 in both, so
+the RTL's enables agree with the specification at every judged edge. Each
+new check was seen to fail in a copy of the RTL:
+
+* field 2's column gate held open in every lane, kept as
+  ``tests/faults/column_gate.patch``. ``make
+  build/power/verilator/workload.passed`` fails at the first judged edge,
+  "g_field[2].u_field_check: gated clock pulsed at edge 35, expected
+  closed", and passes again once the patch is reverted. No sign-off
+  configuration lists it yet;
+* the block-sum gate's enable tied high. ``workload`` fails at edge 35 in
+  every lane's ``u_sum_check``;
+* the block-sum gate opened only for stored bins. Eleven runs fail with
+  "gated clock closed at edge N, expected a pulse" (``host`` first at edge
+  8,726), and ``workload``, which stores every bin, passes;
+* stream 1's hold gate held open. ``workload`` fails at edges 35 to 38 in
+  ``g_stream[1].u_stream_check``;
+* every hold gate opened only for an unmasked stream. ``mask_streams``,
+  ``mask_apply_reset`` and ``reset_after_handshake`` fail ("g_stream[2]
+  ... closed at edge 11164, expected a pulse" in ``mask_streams``), and the
+  nine runs that mask no stream pass.
+
+The last four were run in the four-state simulator only and are not kept.
+Scan shift, in which ``scan_en`` opens every gate, is not judged here.
 
 Results
 -------
