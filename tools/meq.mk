@@ -41,9 +41,9 @@ verilate = verilator --binary --timing -Wno-fatal -j 4 -f $(1) --top-module $(2)
 lint = gatesyn lint --rules chip --top meq $(addprefix --ours ,$(wildcard tb/models/*.sv)) $(1)
 
 # EQUIVALENCE
-# Arguments: netlist, work folder, sources. The scan outputs are removed from
-# both sides, because the RTL ties them low and the netlist drives them from
-# the chains.
+# Arguments: netlist, work folder, sources, synthesis folder (default
+# build/synth). The scan outputs are removed from both sides, because the
+# RTL ties them low and the netlist drives them from the chains.
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -55,7 +55,7 @@ mkdir -p $(2)/in
 gatesyn ref --top meq $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
   --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3)
 scripts/drop_output.tcl $(1) $(2)/in/net.v scan_out
-cp -r build/synth/stages $(2)/in/stages
+cp -r $(or $(4),build/synth)/stages $(2)/in/stages
 sed "s|@LIBERTY@|$(liberty_list)|" tools/eqcheck.yaml.in > $(2)/job.yaml
 cd $$(realpath $(2)) && eqcheck --config job.yaml 2>&1 | tee eqcheck.out
 endef
