@@ -430,13 +430,31 @@ $(PWR)/synth/meq.v: $(STAMPS)/power_synth.sum
 	mkdir -p $(PWR)/synth
 	$(call synthesize,$(PWR)/synth,constraints/meq_func.sdc,$(RTL))
 
+# The power window's switching activity of the synthesized netlist, which
+# the placement, clock tree and global routing stages read to report power
+# and to give spare setup slack back as power.
+PWR_ACTIVITY := $(PWR)/activity/window.saif
+
+$(STAMPS)/power_activity.sum: $(PWR)/synth/meq.v FORCE
+	@$(call stamp,$(PWR)/synth/meq.v scripts/window_activity.py scripts/cell_models.py signoff/window.toml \
+	  tb/meq_model_pkg.sv tb/meq_tb.sv $(wildcard tb/models/fakeram*.sv))
+
+$(PWR_ACTIVITY): $(STAMPS)/power_activity.sum
+	rm -rf $(PWR)/activity
+	python3 scripts/window_activity.py --netlist $(PWR)/synth/meq.v $(addprefix --liberty ,$(CELL_LIBS)) \
+	  $(addprefix --model ,$(wildcard tb/models/fakeram*.sv)) --bench tb/meq_model_pkg.sv --bench tb/meq_tb.sv \
+	  --work $(PWR)/activity --threads 4
+
+power-activity: $(PWR_ACTIVITY)
+
+# Arguments: stage, database before it, activity file if the stage reads one.
 define power_stage
-$(STAMPS)/power_$(1).sum: $(2) FORCE
-	@$$(call stamp,$(2) flow/settings.tcl flow/$(1).tcl $(SDC) $(ROUTER_FILES))
+$(STAMPS)/power_$(1).sum: $(2) $(3) FORCE
+	@$$(call stamp,$(2) $(3) flow/settings.tcl flow/$(1).tcl $(SDC) $(ROUTER_FILES))
 
 $(PWR)/layout/$(1).odb: $(STAMPS)/power_$(1).sum
 	mkdir -p $(PWR)/layout
-	$(PWR_ENV) $$(call route,flow/$(1).tcl,$(PWR)/layout/$(1).log)
+	$(PWR_ENV) $(if $(3),MEQ_ACTIVITY=$(3)) $$(call route,flow/$(1).tcl,$(PWR)/layout/$(1).log)
 endef
 
 $(eval $(call power_stage,floorplan,$(PWR)/synth/meq.v))
@@ -446,15 +464,18 @@ $(eval $(call power_stage,slice_plan,$(PWR)/layout/pdn.odb))
 $(eval $(call power_stage,global_place,$(PWR)/layout/slice_plan.odb))
 $(eval $(call power_stage,scan_stitch,$(PWR)/layout/global_place.odb))
 $(eval $(call power_stage,detail_place,$(PWR)/layout/scan_stitch.odb))
-$(eval $(call power_stage,repair,$(PWR)/layout/detail_place.odb))
-$(eval $(call power_stage,cts,$(PWR)/layout/repair.odb))
-$(eval $(call power_stage,global_route,$(PWR)/layout/cts.odb))
+$(eval $(call power_stage,repair,$(PWR)/layout/detail_place.odb,$(PWR_ACTIVITY)))
+$(eval $(call power_stage,cts,$(PWR)/layout/repair.odb,$(PWR_ACTIVITY)))
+$(eval $(call power_stage,global_route,$(PWR)/layout/cts.odb,$(PWR_ACTIVITY)))
 $(eval $(call power_stage,detail_route,$(PWR)/layout/global_route.odb))
 $(eval $(call power_stage,eco,$(PWR)/layout/detail_route.odb))
 
 power-place: $(PWR)/layout/repair.odb
 
-$(PWR)/layout/eco.def $(PWR)/layout/cts_scan_chains.tsv $(PWR)/layout/repair.def: $(PWR)/layout/eco.odb ;
+$(PWR)/layout/repair.def: $(PWR)/layout/repair.odb ;
+$(PWR)/layout/cts_scan_chains.tsv: $(PWR)/layout/cts.odb ;
+$(PWR)/layout/eco.def: $(PWR)/layout/eco.odb ;
+$(PWR)/layout/hold.def: $(PWR)/layout/hold.odb ;
 
 # Sign-off's extraction of the routed layout, on which the last hold
 # padding and setup check run.
@@ -579,6 +600,23 @@ power-window: $(PWR)/window/meq_tb
 	grep -q "BENCH PASS" $(PWR)/window/workload.log
 	grep "^WINDOW" $(PWR)/window/workload.log
 
+# EQUIVALENCE OF RELEASE 1.2
+# The placed netlist against rtl/, as for release 1.0.
+$(STAMPS)/power_equiv.sum: $(PWR)/layout/repair.v $(PWR)/synth/meq.v FORCE
+	@$(call stamp,$(PWR)/layout/repair.v $(RTL) $(EQUIV_FILES))
+
+$(PWR)/equiv/equivalent: $(STAMPS)/power_equiv.sum
+	$(call prove_equivalence,$(PWR)/layout/repair.v,$(PWR)/equiv,$(RTL),$(PWR)/synth)
+	touch $@
+
+$(PWR)/layout/%.v: $(PWR)/layout/%.odb scripts/write_netlist.tcl
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_STAGE=$* $(call route,scripts/write_netlist.tcl,$(PWR)/layout/$*.netlist.log)
+
+power-equiv: $(PWR)/equiv/equivalent
+
+power-early: $(PWR)/layout/repair.def
+	signoff run signoff/meq_power.toml --early $(PWR)/layout/repair.def --out $(PWR)/signoff-early
+
 # OWN CHECKS OF RELEASE 1.2
 power-scan-sim: $(PWR)/layout/final.v $(PWR)/layout/cts_scan_chains.tsv
 	python3 scripts/scan_shift_sim.py --netlist $(PWR)/layout/final.v --chains $(PWR)/layout/cts_scan_chains.tsv \
@@ -604,6 +642,12 @@ power-lef-pins: build/layout/meq.lef $(PWR)/layout/meq.lef
 
 power-floorplan: $(PWR)/layout/final.def
 	python3 scripts/check_floorplan.py --def $(PWR)/layout/final.def --sites $(PWR)/layout/slice_sites.tsv
+
+power-flow-logs: $(PWR)/layout/repair.odb
+	$(call check_logs,$(STAGES:%=$(PWR)/layout/%.log))
+
+power-floorplan-placed: $(PWR)/layout/repair.def
+	python3 scripts/check_floorplan.py --def $(PWR)/layout/repair.def --sites $(PWR)/layout/slice_sites.tsv
 
 power-own-checks: power-scan-sim power-xprop power-slvt power-clock-tree power-bench-figures power-check-views \
   power-lef-pins power-floorplan

@@ -87,4 +87,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 check_setup -verbose
 
+# WINDOW POWER
+report_window_power
+
 write_stage repair

@@ -327,6 +327,35 @@ proc repair_hold {margin} {
 
 # Counts the ends under a hold margin in each scene, by the kind of pin, so
 # that the logs show which mode and corner each hold repair serves.
+# POWER RECOVERY
+# A release that gives the power window's switching activity (MEQ_ACTIVITY,
+# a SAIF file of its synthesized netlist run on the workload) has setup slack
+# above the margin given back as power, by smaller or slower cells off the
+# late paths. Power is reported at the slow functional scene before and
+# after. Without the file the step does nothing.
+set clock_tree_recovery_margin 15  ;# ps, before global routing
+set route_recovery_margin 10       ;# ps, before detailed routing
+proc report_window_power {{scene {}}} {
+  if {![info exists ::env(MEQ_ACTIVITY)]} {
+    return
+  }
+  read_saif -scope meq_tb/dut $::env(MEQ_ACTIVITY)
+  if {$scene eq {}} {
+    report_power -digits 5
+  } else {
+    report_power -scene $scene -digits 5
+  }
+}
+
+proc recover_power {margin scene} {
+  if {![info exists ::env(MEQ_ACTIVITY)]} {
+    return
+  }
+  report_window_power $scene
+  repair_timing -recover_power 100 -setup_margin $margin
+  report_power -scene $scene -digits 5
+}
+
 proc report_hold_ends {margin} {
   set file [file join $::layout_dir hold_ends.rpt]
   foreach scene $::scenes {

@@ -115,3 +115,9 @@ patch = "tests/faults/seen_early.patch"
 command = "make build/power/verilator/reset_host.passed"
 says = "acknowledgement rose on the edge that cleared a toggle"
 
+# The new gates' rule is judged by the checks inside the design, which only
+# the make runs carry.
+[[fault]]
+patch = "tests/faults/column_gate.patch"
+command = "make build/power/verilator/workload.passed"
+says = "gated clock pulsed at edge"
