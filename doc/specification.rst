@@ -554,8 +554,9 @@ while ``scan_en`` is low. Within a block the windows of successive bins
 overlap, so the gate stays open from the first bin's window to the last
 bin's, and it is closed between blocks and while no block is read out.
 
-Release 1.2 adds gates to three groups whose stage clock ran in every cycle
-of a read-out while their registers load in one or two cycles of each slot.
+Release 1.2 adds gates to four groups whose stage clock ran in every cycle
+of a read-out while their registers load, or are read, in one or two cycles
+of each slot.
 Each is stated like the combiner's, for a bin whose cycle t0 is given in the
 pipeline table, and each gate pulses at every slot of a read-out, masked
 streams and missing bins included, since the pipeline runs for every slot:
@@ -568,6 +569,13 @@ streams and missing bins included, since the pipeline runs for every slot:
   t0 + l + 17 + c, which registers the new W[c][l] in cycle t0 + l + 18 + c.
 * Lane l's block sum of the detector pulses at the edge that ends cycle
   t0 + l + 22, which registers the sum in cycle t0 + l + 23.
+* Lane l's three detector stages, whose stage clock ran in each cycle from
+  t0 + l + 19 to t0 + l + 22 although each result is read once a slot. The
+  products' gate pulses at the edge that ends cycle t0 + l + 19, in which
+  p_l is complete, the differences' gate at the edge that ends cycle
+  t0 + l + 20, and the detector term's gate at the edge that ends cycle
+  t0 + l + 21. The term is then valid in cycle t0 + l + 22, when the block
+  sum reads it.
 * Stream c's entry of the slicer's symbol hold pulses at the edge that ends
   cycle t0 + 12 + c, which registers the symbol of stream c in cycle
   t0 + 13 + c.

@@ -438,7 +438,6 @@ module meq_lane #(
 
   // PHASE DETECTOR
   // The 13x25 product is split at bit 12 of p into two 13x13 products.
-  logic               detect_clk;
   logic signed [12:0] detect_sample_i;
   logic signed [12:0] detect_sample_q;
   logic signed [12:0] projection_high_i;
@@ -453,13 +452,6 @@ module meq_lane #(
   logic signed [25:0] detect_low;
   logic signed [37:0] detector_term;
 
-  meq_clock_gate u_detect_gate (
-    .clk         (clk),
-    .enable      ((|slot_delay[ACCUMULATE_CYCLE:LANE+19]) | ~rst_n_q),
-    .test_enable (scan_en),
-    .gated_clk   (detect_clk)
-  );
-
   assign detect_sample_i   = sample_history[3][12:0];
   assign detect_sample_q   = sample_history[3][25:13];
   assign projection_high_i = projection_i[24:12];
@@ -467,14 +459,37 @@ module meq_lane #(
   assign projection_low_i  = {1'b0, projection_i[11:0]};
   assign projection_low_q  = {1'b0, projection_q[11:0]};
 
-  always_ff @(posedge detect_clk) begin
+  // p_l is complete in one cycle of each slot but changes in every cycle of
+  // a read-out, and each stage's result is read only in the cycle after the
+  // one in which it is loaded from a complete p_l. Each stage therefore has
+  // a gate that opens only in that cycle: the products at t0 + l + 19, their
+  // differences at t0 + l + 20 and the term at t0 + l + 21. Each gate is
+  // forced open in reset and opened by scan_en in test.
+  logic [2:0] detect_stage_clk;
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_detect
+    meq_clock_gate u_detect_gate (
+      .clk         (clk),
+      .enable      (slot_delay[LANE+19+stage] | ~rst_n_q),
+      .test_enable (scan_en),
+      .gated_clk   (detect_stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge detect_stage_clk[0]) begin
     detect_high_iq <= detect_sample_i * projection_high_q;
     detect_high_qi <= detect_sample_q * projection_high_i;
     detect_low_iq  <= detect_sample_i * projection_low_q;
     detect_low_qi  <= detect_sample_q * projection_low_i;
-    detect_high    <= detect_high_iq - detect_high_qi;
-    detect_low     <= detect_low_iq - detect_low_qi;
-    detector_term  <= $signed({detect_high, 12'd0}) + 38'(detect_low);
+  end
+
+  always_ff @(posedge detect_stage_clk[1]) begin
+    detect_high <= detect_high_iq - detect_high_qi;
+    detect_low  <= detect_low_iq - detect_low_qi;
+  end
+
+  always_ff @(posedge detect_stage_clk[2]) begin
+    detector_term <= $signed({detect_high, 12'd0}) + 38'(detect_low);
   end
 
   // block sum
