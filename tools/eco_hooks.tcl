@@ -1,18 +1,6 @@
 # Steps of the ECO that use the router's own commands. The ECO scripts under
 # eco/ call these procedures.
 
-# EDIT SESSION
-# Opened before the edits, so that the router can tell the changed nets.
-proc open_edit_session {} {
-  follow_edits
-}
-
-# Routes the nets that the edits changed, globally and in detail, extracts
-# them and returns the router's figures as a dict.
-proc route_edit_session {} {
-  return [follow_edits -detailed]
-}
-
 # HOLD
 # Pads only the ends under the margin, with buffers alone. Cells already
 # placed are neither moved nor resized.

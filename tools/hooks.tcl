@@ -32,6 +32,19 @@ proc extract_for_spef {} {
   extract_parasitics
 }
 
+# EDIT SESSION
+# Opened before the edits of a routed layout, so that the router can tell
+# the changed nets.
+proc open_edit_session {} {
+  follow_edits
+}
+
+# Routes the nets that the edits changed, globally and in detail, extracts
+# them and returns the router's figures as a dict.
+proc route_edit_session {} {
+  return [follow_edits -detailed]
+}
+
 # ECO
 proc repair_routed {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
