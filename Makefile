@@ -431,8 +431,8 @@ $(PWR)/synth/meq.v: $(STAMPS)/power_synth.sum
 	$(call synthesize,$(PWR)/synth,constraints/meq_func.sdc,$(RTL))
 
 # The power window's switching activity of the synthesized netlist, which
-# the placement, clock tree and global routing stages read to report power
-# and to give spare setup slack back as power.
+# the placement stage reads to report power, and the stage after detailed
+# routing to give spare setup slack back as power.
 PWR_ACTIVITY := $(PWR)/activity/window.saif
 
 $(STAMPS)/power_activity.sum: $(PWR)/synth/meq.v FORCE
@@ -465,10 +465,10 @@ $(eval $(call power_stage,global_place,$(PWR)/layout/slice_plan.odb))
 $(eval $(call power_stage,scan_stitch,$(PWR)/layout/global_place.odb))
 $(eval $(call power_stage,detail_place,$(PWR)/layout/scan_stitch.odb))
 $(eval $(call power_stage,repair,$(PWR)/layout/detail_place.odb,$(PWR_ACTIVITY)))
-$(eval $(call power_stage,cts,$(PWR)/layout/repair.odb,$(PWR_ACTIVITY)))
-$(eval $(call power_stage,global_route,$(PWR)/layout/cts.odb,$(PWR_ACTIVITY)))
+$(eval $(call power_stage,cts,$(PWR)/layout/repair.odb))
+$(eval $(call power_stage,global_route,$(PWR)/layout/cts.odb))
 $(eval $(call power_stage,detail_route,$(PWR)/layout/global_route.odb))
-$(eval $(call power_stage,eco,$(PWR)/layout/detail_route.odb))
+$(eval $(call power_stage,eco,$(PWR)/layout/detail_route.odb,$(PWR_ACTIVITY)))
 
 power-place: $(PWR)/layout/repair.odb
 

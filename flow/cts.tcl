@@ -258,12 +258,6 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-# POWER RECOVERY
-recover_power $clock_tree_recovery_margin func_ss
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
 # SLVT CAP
 hold_slvt_cap
 estimate_parasitics -placement

@@ -7,6 +7,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 use_extraction_rules $extraction_rules
 extract_for_timing
 
+# POWER RECOVERY
+# On sign-off's parasitics the recovery overshot its margin by 3 to 4 ps and
+# took itself back, so it runs on the router's own extraction, which reads
+# setup more cautiously, before the repair below.
+recover_power_routed $eco_recovery_margin func_ss
+
 # BEFORE
 report_worst_slack -max
 report_worst_slack -min

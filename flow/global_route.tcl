@@ -19,7 +19,6 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $route_hold_margin
-recover_power $route_recovery_margin func_ss
 hold_slvt_cap
 detailed_placement
 check_placement

@@ -329,12 +329,10 @@ proc repair_hold {margin} {
 # that the logs show which mode and corner each hold repair serves.
 # POWER RECOVERY
 # A release that gives the power window's switching activity (MEQ_ACTIVITY,
-# a SAIF file of its synthesized netlist run on the workload) has setup slack
-# above the margin given back as power, by smaller or slower cells off the
-# late paths. Power is reported at the slow functional scene before and
-# after. Without the file the step does nothing.
-set clock_tree_recovery_margin 15  ;# ps, before global routing
-set route_recovery_margin 10       ;# ps, before detailed routing
+# a SAIF file of its synthesized netlist run on the workload) reports power
+# with it, and gives setup slack above a margin back as power on the routed
+# layout, by smaller or slower cells off the late paths. Without the file
+# these steps do nothing.
 proc report_window_power {{scene {}}} {
   if {![info exists ::env(MEQ_ACTIVITY)]} {
     return
@@ -347,12 +345,17 @@ proc report_window_power {{scene {}}} {
   }
 }
 
-proc recover_power {margin scene} {
+proc recover_power_routed {margin scene} {
   if {![info exists ::env(MEQ_ACTIVITY)]} {
     return
   }
   report_window_power $scene
+  open_edit_session
   repair_timing -recover_power 100 -setup_margin $margin
+  detailed_placement
+  check_placement
+  route_edit_session
+  extract_for_timing
   report_power -scene $scene -digits 5
 }
 
@@ -430,6 +433,7 @@ set route_thread_count 8
 # ECO
 set extraction_rules $platform_dir/rcx_patterns.rules
 set eco_setup_margin 10          ;# ps
+set eco_recovery_margin 10       ;# ps, by the router's own extraction
 set eco_hold_margin 5
 
 # FINAL
