@@ -6,6 +6,7 @@ module meq_gate_check #(
   input  logic       combiner_clk,
   input  logic [3:0] column_clk,
   input  logic       sum_clk,
+  input  logic [2:0] detect_clk,
   input  logic       rst_n_q,
   input  logic       scan_en
 );
@@ -73,6 +74,19 @@ module meq_gate_check #(
     .scan_en   (scan_en)
   );
 
+  // DETECTOR STAGES
+  // Products, differences and term, one edge a slot each.
+  for (genvar stage = 0; stage < 3; stage++) begin : g_detect
+    meq_slot_gate_check #(
+      .FIRST_OFFSET (LANE + 19 + stage)
+    ) u_detect_check (
+      .clk       (clk),
+      .gated_clk (detect_clk[stage]),
+      .rst_n_q   (rst_n_q),
+      .scan_en   (scan_en)
+    );
+  end
+
 endmodule
 
 bind meq_lane meq_gate_check #(.LANE(LANE)) u_gate_check (
@@ -81,6 +95,8 @@ bind meq_lane meq_gate_check #(.LANE(LANE)) u_gate_check (
   .column_clk   ({g_column[3].u_column_gate.gated_clk, g_column[2].u_column_gate.gated_clk,
                   g_column[1].u_column_gate.gated_clk, g_column[0].u_column_gate.gated_clk}),
   .sum_clk      (u_sum_gate.gated_clk),
+  .detect_clk   ({g_detect[2].u_detect_gate.gated_clk, g_detect[1].u_detect_gate.gated_clk,
+                  g_detect[0].u_detect_gate.gated_clk}),
   .rst_n_q      (rst_n_q),
   .scan_en      (scan_en)
 );
