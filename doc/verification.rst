@@ -302,9 +302,10 @@ through the bench's own error count, so a failure ends the run in
        that end cycles t0 + l + 5 to t0 + l + 9 of every slot read out, and
        at the edges that end cycles with ``rst_n_q`` low. A compute reset
        ends the read-out's window. Judged from the first reset on. Release
-       1.2 adds the four field gates of the updated column and the gate of
-       the detector's block sum, each judged by the same rule at its own
-       edges (``tb/meq_slot_gate_check.sv``)
+       1.2 adds the four field gates of the updated column, the gates of
+       the detector's three stages and the gate of its block sum, each
+       judged by the same rule at its own edges
+       (``tb/meq_slot_gate_check.sv``)
    * - ``tb/meq_hold_check.sv``
      - ``meq_slicer``
      - Each of the four symbol-hold clocks pulses, with ``scan_en`` low,
@@ -335,9 +336,12 @@ once on a bad input in a copy of the RTL:
 Release 1.2 gates
 ~~~~~~~~~~~~~~~~~
 
-Release 1.2 gives the updated column, the detector's block sum and the
-slicer's symbol hold clock gates of their own (``g_column[c].u_column_gate``
-and ``u_sum_gate`` in each lane, ``g_hold[c].u_hold_gate`` in the slicer).
+Release 1.2 gives the updated column, the detector's three stages, its block
+sum and the slicer's symbol hold clock gates of their own
+(``g_column[c].u_column_gate``, ``g_detect[s].u_detect_gate`` and
+``u_sum_gate`` in each lane, ``g_hold[c].u_hold_gate`` in the slicer). The
+detector's products, differences and term are checked at offsets l + 19,
+l + 20 and l + 21 from t0 (``g_detect[s].u_detect_check``).
 The Test section of :doc:`specification` gives each gate's edges from the
 bin's t0 in the pipeline table, and we check every new gate at every ``clk``
 edge from the first reset on. A gate that opens where the rule names no
@@ -347,7 +351,9 @@ and a compute reset ends the read-out's slots as it does for the combiner.
 
 All twelve runs pass with these checks in Verilator and in the four-state
 simulator (``make -j2 power-sim``), and again with seeds 2 to 7 in both, so
-the RTL's enables agree with the specification at every judged edge. Each
+the RTL's enables agree with the specification at every judged edge. The
+detector stage checks were added later and pass in the same runs
+(``make -j1 power-sim``, then seeds 2 to 7 in both simulators). Each
 new check was seen to fail in a copy of the RTL:
 
 * field 2's column gate held open in every lane, kept as
@@ -366,9 +372,24 @@ new check was seen to fail in a copy of the RTL:
 * every hold gate opened only for an unmasked stream. ``mask_streams``,
   ``mask_apply_reset`` and ``reset_after_handshake`` fail ("g_stream[2]
   ... closed at edge 11164, expected a pulse" in ``mask_streams``), and the
-  nine runs that mask no stream pass.
+  nine runs that mask no stream pass;
+* the differences' gate (``g_detect[1]``) held open in every lane.
+  ``workload`` fails at the first judged edge in both simulators,
+  "g_detect[1].u_detect_check: gated clock pulsed at edge 35, expected
+  closed". Without the checks, ``workload`` and ``phase`` pass in
+  Verilator with this fault, because the products still load once a slot,
+  so only the check finds the lost power;
+* the products' gate opened one cycle late, on ``slot_delay[l + 20]``.
+  ``workload`` fails in both simulators at the first slot of the first
+  read-out, "g_detect[0].u_detect_check: gated clock closed at edge 34020,
+  expected a pulse" and "pulsed at edge 34021, expected closed" in lane 0.
+  Without the checks the bench fails too, because the differences then
+  read the previous slot's products, taken a cycle after p_l was complete.
+  In Verilator ``workload`` and ``phase`` report wrong symbols
+  (``workload`` first at cycle 35,074), while ``numerics`` passes.
 
-The last four were run in the four-state simulator only and are not kept.
+The hold gate faults were run in the four-state simulator only. None of the
+last six faults is kept.
 Scan shift, in which ``scan_en`` opens every gate, is not judged here.
 
 Results
