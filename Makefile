@@ -421,7 +421,16 @@ eco-route-logs: $(ECO)/layout/final.odb
 # extracts the layout, and the last hold padding and setup check run on its
 # files before fill.
 PWR := build/power
-PWR_ENV = MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_NETLIST=$(PWR)/synth/meq.v
+PWR_ENV = MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_NETLIST=$(PWR)/synth/meq.v MEQ_PIN_TABLE=$(PWR_PINS)
+
+# Release 1.0's signal pins, which the floorplan copies. The table is
+# committed, so that release 1.2 builds without release 1.0's layout, and
+# sign-off's frozen check holds release 1.2's pins to release 1.0's final
+# DEF. make pin-table writes it again.
+PWR_PINS := flow/pins_release_1_0.tsv
+
+pin-table: build/layout/final.def
+	python3 scripts/pin_table.py build/layout/final.def > $(PWR_PINS)
 
 $(STAMPS)/power_synth.sum: FORCE
 	@$(call stamp,$(RTL) constraints/meq_func.sdc $(SYNTH_FILES))
@@ -457,7 +466,7 @@ $(PWR)/layout/$(1).odb: $(STAMPS)/power_$(1).sum
 	$(PWR_ENV) $(if $(3),MEQ_ACTIVITY=$(3)) $$(call route,flow/$(1).tcl,$(PWR)/layout/$(1).log)
 endef
 
-$(eval $(call power_stage,floorplan,$(PWR)/synth/meq.v))
+$(eval $(call power_stage,floorplan,$(PWR)/synth/meq.v $(PWR_PINS)))
 $(eval $(call power_stage,scan_swap,$(PWR)/layout/floorplan.odb))
 $(eval $(call power_stage,pdn,$(PWR)/layout/scan_swap.odb))
 $(eval $(call power_stage,slice_plan,$(PWR)/layout/pdn.odb))
@@ -658,9 +667,11 @@ power-own-checks: power-scan-sim power-xprop power-slvt power-clock-tree power-b
 # Give SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 and the ECO are signed off one after the other. A failure of
-# one does not stop the other, and the target fails if either did.
-signoff: views pictures route-logs $(ECO)/synth/meq.v eco-views eco-pictures eco-route-logs
+# Releases 1.0, 1.1 and 1.2 are signed off one after the other. A failure of
+# one does not stop the others, and the target fails if any did. Release
+# 1.2's whole-run power is judged by its variant configuration.
+signoff: views pictures route-logs $(ECO)/synth/meq.v eco-views eco-pictures eco-route-logs \
+  power-views power-pictures power-route-logs
 	status=0; \
 	signoff run signoff/meq.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks SCAN_NETLIST=build/layout/final.v SCAN_CHAINS=build/layout/cts_scan_chains.tsv \
@@ -669,6 +680,9 @@ signoff: views pictures route-logs $(ECO)/synth/meq.v eco-views eco-pictures eco
 	signoff run signoff/meq_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-own-checks ECO_SIGNOFF_REPORT=build/signoff/meq_eco/report.json || status=1; \
 	python3 scripts/check_floorplan.py --def $(ECO)/layout/final.def || status=1; \
+	signoff run signoff/meq_power.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k power-own-checks PWR_SIGNOFF_REPORT=build/signoff/meq_power/report.json || status=1; \
+	signoff run signoff/meq_power_whole.toml --only power,goals --out build/signoff/meq_power_whole || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -169,6 +169,44 @@ foreach inst [$block getInsts] {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$excludes
 
+# PINS OF AN EARLIER RELEASE
+# A release laid out anew for a top that keeps its floorplan names a table
+# of the earlier release's pins in MEQ_PIN_TABLE (scripts/pin_table.py).
+# Each signal pin then takes the layer and shape that it has there, since
+# the pin placer's result follows the netlist.
+proc copy_pins {table} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set channel [open $table]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^# .*units (\d+) per micron} $line -> units] && $units != [$block getDefUnits]} {
+      error "$table: its units differ from the database's"
+    }
+    if {$line eq {} || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line "\t"] name layer x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$tech findLayer $layer] eq "NULL"} {
+      error "$table: cannot place '$line'"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
+    incr count
+  }
+  close $channel
+  puts "$count pins placed from $table"
+}
+
+if {[info exists ::env(MEQ_PIN_TABLE)]} {
+  copy_pins $::env(MEQ_PIN_TABLE)
+}
+
 report_design_area
 
 write_stage floorplan
