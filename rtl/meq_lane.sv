@@ -412,10 +412,11 @@ module meq_lane #(
   // clock ran in every cycle of a read-out, while a field loads in one or two
   // of each slot's four. Each gate is forced open in reset and opened by
   // scan_en in test.
-  logic [31:0] updated_field [0:3];
-  logic [3:0]  column_clk;
+  logic [3:0] column_clk;
 
   for (genvar field = 0; field < 4; field++) begin : g_column
+    logic [31:0] weight;
+
     meq_clock_gate u_column_gate (
       .clk         (clk),
       .enable      ((rounded_valid & (rounded_stream == 2'd0 || rounded_stream == 2'(field))) | ~rst_n_q),
@@ -426,15 +427,15 @@ module meq_lane #(
     always_ff @(posedge column_clk[field]) begin
       if (rounded_valid) begin
         if (rounded_stream == 2'd0) begin
-          updated_field[field] <= (field == 0) ? {new_weight_q, new_weight_i} : stored_column[32*field +: 32];
+          weight <= (field == 0) ? {new_weight_q, new_weight_i} : stored_column[32*field +: 32];
         end else if (rounded_stream == 2'(field)) begin
-          updated_field[field] <= {new_weight_q, new_weight_i};
+          weight <= {new_weight_q, new_weight_i};
         end
       end
     end
-  end
 
-  assign updated_column = {updated_field[3], updated_field[2], updated_field[1], updated_field[0]};
+    assign updated_column[32*field +: 32] = weight;
+  end
 
   // PHASE DETECTOR
   // The 13x25 product is split at bit 12 of p into two 13x13 products.

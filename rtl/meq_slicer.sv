@@ -235,7 +235,8 @@ module meq_slicer (
   // gate of its own that opens only where that stream is sliced. Each gate
   // is forced open in reset and opened by scan_en in test.
   for (genvar stream = 0; stream < 4; stream++) begin : g_hold
-    logic hold_clk;
+    logic        hold_clk;
+    logic [19:0] symbol;
 
     meq_clock_gate u_hold_gate (
       .clk         (clk),
@@ -246,9 +247,11 @@ module meq_slicer (
 
     always_ff @(posedge hold_clk) begin
       if (slice_stream == 2'(stream)) begin
-        symbol_hold[stream] <= {symbol_q, symbol_i};
+        symbol <= {symbol_q, symbol_i};
       end
     end
+
+    assign symbol_hold[stream] = symbol;
   end
 
   always_ff @(posedge error_clk) begin
