@@ -10,8 +10,22 @@ extract_for_timing
 # POWER RECOVERY
 # On sign-off's parasitics the recovery overshot its margin by 3 to 4 ps and
 # took itself back, so it runs on the router's own extraction, which reads
-# setup more cautiously, before the repair below.
-recover_power_routed $eco_recovery_margin func_ss
+# setup more cautiously, before the repair below. The derotator's product
+# paths, the worst of release 1.1, are left out of it.
+if {[info exists ::env(MEQ_ACTIVITY)]} {
+  set derotator_cells {}
+  foreach cell [get_fanin -to [get_pins u_derotator.product_*/D] -only_cells] {
+    if {[get_full_name $cell] ne {}} {
+      lappend derotator_cells $cell
+    }
+  }
+  puts "derotator product cones: [llength $derotator_cells] cells"
+  report_checks -path_delay max -scenes func_ss -to [get_pins u_derotator.product_*/D] -format end -group_path_count 3
+  set_dont_touch $derotator_cells
+  recover_power_routed $eco_recovery_margin func_ss
+  unset_dont_touch $derotator_cells
+  report_checks -path_delay max -scenes func_ss -to [get_pins u_derotator.product_*/D] -format end -group_path_count 3
+}
 
 # BEFORE
 report_worst_slack -max
