@@ -682,7 +682,7 @@ signoff: views pictures route-logs $(ECO)/synth/meq.v eco-views eco-pictures eco
 	python3 scripts/check_floorplan.py --def $(ECO)/layout/final.def || status=1; \
 	signoff run signoff/meq_power.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k power-own-checks PWR_SIGNOFF_REPORT=build/signoff/meq_power/report.json || status=1; \
-	signoff run signoff/meq_power_whole.toml --only power,goals --out build/signoff/meq_power_whole || status=1; \
+	signoff run signoff/meq_power_whole.toml --only bench,size,placement,power,goals --out build/signoff/meq_power_whole || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
