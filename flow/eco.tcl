@@ -7,26 +7,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 use_extraction_rules $extraction_rules
 extract_for_timing
 
-# POWER RECOVERY
-# On sign-off's parasitics the recovery overshot its margin by 3 to 4 ps and
-# took itself back, so it runs on the router's own extraction, which reads
-# setup more cautiously, before the repair below. The derotator's product
-# paths, the worst of release 1.1, are left out of it.
-if {[info exists ::env(MEQ_ACTIVITY)]} {
-  set derotator_cells {}
-  foreach cell [get_fanin -to [get_pins u_derotator.product_*/D] -only_cells] {
-    if {[get_full_name $cell] ne {}} {
-      lappend derotator_cells $cell
-    }
-  }
-  puts "derotator product cones: [llength $derotator_cells] cells"
-  report_checks -path_delay max -scenes func_ss -to [get_pins u_derotator.product_*/D] -format end -group_path_count 3
-  set_dont_touch $derotator_cells
-  recover_power_routed $eco_recovery_margin func_ss
-  unset_dont_touch $derotator_cells
-  report_checks -path_delay max -scenes func_ss -to [get_pins u_derotator.product_*/D] -format end -group_path_count 3
-}
-
 # BEFORE
 report_worst_slack -max
 report_worst_slack -min
@@ -39,6 +19,24 @@ report_hold_ends $eco_hold_margin
 unset_dont_use $hold_cells
 repair_routed $eco_setup_margin $eco_hold_margin
 set_dont_use $hold_cells
+
+# POWER RECOVERY
+# The recovery takes its whole result back where its last step lands under
+# the margin, and that step overshoots by 2 to 5 ps. It therefore runs to a
+# margin of 0 on the router's own extraction, which reads setup more
+# cautiously than sign-off, after the repair above, and a second repair
+# then brings the ends that it left under the margin back to it.
+if {[info exists ::env(MEQ_ACTIVITY)]} {
+  set recovery_setup_margin 6     ;# ps
+  report_checks -path_delay max -scenes func_ss -to [get_pins u_derotator.product_*/D] -format end -group_path_count 3
+  recover_power_routed 0 func_ss
+  unset_dont_use $hold_cells
+  repair_routed $recovery_setup_margin $eco_hold_margin
+  set_dont_use $hold_cells
+  report_window_power func_ss
+  report_checks -path_delay max -scenes func_ss -to [get_pins u_derotator.product_*/D] -format end -group_path_count 3
+}
+
 hold_slvt_cap
 
 # ANTENNAS

@@ -433,7 +433,6 @@ set route_thread_count 8
 # ECO
 set extraction_rules $platform_dir/rcx_patterns.rules
 set eco_setup_margin 10          ;# ps
-set eco_recovery_margin 10       ;# ps, by the router's own extraction
 set eco_hold_margin 5
 
 # FINAL
