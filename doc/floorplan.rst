@@ -117,6 +117,14 @@ Pins
      - south
      - between the macros
 
+Release 1.2 is laid out anew for a top that keeps release 1.0's floorplan,
+and the pin placer's result follows the netlist: on release 1.2's first
+layout 270 pin shapes and 233 places in the order moved. Its floorplan
+therefore copies every signal pin's layer and shape from
+``flow/pins_release_1_0.tsv``, which ``scripts/pin_table.py`` writes from
+release 1.0's final DEF (``make pin-table``), and sign-off's frozen check
+holds the pins, their order and the outline to release 1.0's final DEF.
+
 Horizontal pins are on M4 and vertical ones on M5. Signals route on M2 to M7
 and clocks on M4 to M7. M8 and M9 carry only the supply.
 
@@ -156,7 +164,8 @@ and M9 only, and M3 to M7 see nothing of the grid but via stacks.
   break the spacing rule and the V8 cuts fail the wire check.
 
 The static drop at the workload's power (3 mW per weight macro and 1.5 mW per
-buffer macro) is judged at sign-off. The grid generator's own drop analysis is
+buffer macro on top of their Liberty power) is judged at sign-off, from
+release 1.2 on in the power window, where input and read-out overlap. The grid generator's own drop analysis is
 not run, because the platform gives M8 and M9 no resistance.
 
 Scan

@@ -20,6 +20,15 @@ design below). The patched ``tb/meq_tb.f`` lists them, so ``make eco-sim``
 and CI run them. Sign-off's bench also runs on netlists, where these names do
 not exist, so ``eco/design.json`` gives it the port-level bench alone.
 
+From release 1.2 on, ``tb/`` holds release 1.1's sign-off bench as the
+locked copies (``tb/meq_tb.sv``, ``tb/meq_model_pkg.sv`` and the models),
+with the checks inside the design beside it, and ``rtl/`` the newest RTL.
+Release 1.2's bench is release 1.1's twelve runs (``design.json``), with
+the checks inside the design in ``make power-sim`` and CI. Release 1.0 keeps
+its own bench and RTL in ``releases/1.0/``, which its sign-off, planted
+faults (``tests/faults/release_1_0/``) and ``make sim`` use, and release
+1.1's sources are that tree with its patch applied.
+
 Testbench
 ---------
 
@@ -360,8 +369,8 @@ new check was seen to fail in a copy of the RTL:
   ``tests/faults/column_gate.patch``. ``make
   build/power/verilator/workload.passed`` fails at the first judged edge,
   "g_field[2].u_field_check: gated clock pulsed at edge 35, expected
-  closed", and passes again once the patch is reverted. No sign-off
-  configuration lists it yet;
+  closed", and passes again once the patch is reverted. Release 1.2's
+  sign-off lists it as a planted fault;
 * the block-sum gate's enable tied high. ``workload`` fails at edge 35 in
   every lane's ``u_sum_check``;
 * the block-sum gate opened only for stored bins. Eleven runs fail with
