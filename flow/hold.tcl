@@ -18,6 +18,17 @@ lock_release_cells
 open_edit_session
 
 report_corners
+
+# SETUP ON SIGN-OFF'S PARASITICS
+# The router's extraction read some long port paths more hopefully than
+# sign-off after power recovery (-4 ps here where the router gave +6.6 ps),
+# so the ends under the margin are repaired here first, in place.
+set signoff_setup_margin 3        ;# ps
+remember_cells
+repair_setup_in_place $signoff_setup_margin
+collect_new_cells setup
+report_corners
+
 report_hold_ends $hold_target
 remember_cells
 unset_dont_use $hold_cells
