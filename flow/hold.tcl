@@ -22,8 +22,10 @@ report_corners
 # SETUP ON SIGN-OFF'S PARASITICS
 # The router's extraction read some long port paths more hopefully than
 # sign-off after power recovery (-4 ps here where the router gave +6.6 ps),
-# so the ends under the margin are repaired here first, in place.
-set signoff_setup_margin 3        ;# ps
+# so the ends under the margin are repaired here first, in place. A margin
+# of 3 ps reached +1.6 ps here and left -1.4 ps at sign-off after the hold
+# cells were routed.
+set signoff_setup_margin 10       ;# ps
 remember_cells
 repair_setup_in_place $signoff_setup_margin
 collect_new_cells setup
