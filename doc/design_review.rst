@@ -325,3 +325,77 @@ items, each worked from the specification into the bench of release 1.1.
        checks every lane's gated clock against it.
      - gate check in every run of ``make eco-sim``. Sign-off's mutant check
        runs the port-level bench and still lists the mutant.
+
+Release 1.2
+-----------
+
+Release 1.2 lays release 1.1's function out anew with less logic power
+while streaming, at release 1.0's outline and pins. Its one review round
+found five faults in the plan, all serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With ``tb/`` holding release 1.1's locked bench and ``rtl/`` the
+       newest RTL, release 1.0's sign-off runs a bench whose mask read-back
+       fails on 1.0's RTL, the 1.1 build patches an already patched tree,
+       1.0's planted faults patch the wrong RTL, and a reversed patch does
+       not give 1.0 back.
+     - serious
+     - Release 1.0's RTL, bench and design file stand in ``releases/1.0/``.
+       Its configuration, faults (``tests/faults/release_1_0/``), synthesis,
+       bench runs and own checks point there, and release 1.1 is that tree
+       with its patch. No patch is ever reversed.
+     - The release run (runs/12): final DEFs of 1.0 and 1.1 byte-identical
+       to runs/09, and the lock check passing in all three configurations
+   * - P2
+     - The released IR drop was taken over the whole workload, mostly
+       weight loading with the datapath stopped, so a top that used the
+       rest of 3% could overrun while the block streams.
+     - serious
+     - Power and IR are judged in the window from the first output symbol
+       of the first block to the last input bin of the last block
+       (``signoff/window.toml``). Release 1.1 was measured there first
+       (runs/10), and the integration notes give each release's drop in
+       the window and the top's share.
+     - Sign-off's ir check of release 1.2 in the window; the baseline run
+       of release 1.1 in it
+   * - P3
+     - A new gate enabled by its stage valid alone misses loads in the gap
+       and at APPLY, so the phase loop would open.
+     - serious
+     - Each new gate's enable is the full load condition of its registers,
+       forced open in reset, with ``scan_en`` as test enable. None of the
+       gated groups is loaded by the host, APPLY or in the gap, and the
+       specification says so. The derotator's phase registers, which are,
+       got no gate.
+     - ``phase`` and ``host`` runs; the gate check inside the design for
+       every new gate, seen to fail on a held-open and a late gate
+   * - P4
+     - A fixed correction of the router's extraction cannot hold 1 ps,
+       since the router read hold more hopefully than sign-off on release
+       1.0 and more cautiously on release 1.1.
+     - serious
+     - No correction. The last hold padding and setup check run after
+       detailed routing on sign-off's own extraction, padding to 7 ps, and
+       the views are made on sign-off's extraction of the final layout.
+     - The hold goal of at least 6 ps in ``signoff/meq_power.toml``;
+       ``make power-check-views`` within 1 ps of sign-off
+   * - P5
+     - Operand isolation ahead of the rotator would sit on the worst setup
+       path, and the multipliers have no idle cycles at L = 4.
+     - serious
+     - No operand isolation. The savings are clock gates at the registers'
+       own loads and power recovery of spare slack after routing, which
+       leaves the late paths alone.
+     - The worst paths of release 1.2 against release 1.1's in runs/11.
+       The derotator's product path does not keep release 1.1's +26.1 ps:
+       +18.0 ps in runs/11's attempt 2, set by the new layout before any
+       power change (+17.6 ps by the router after detailed routing).

@@ -4,14 +4,43 @@ Integration notes
 These notes are for placing ``meq`` in the modem top. The ports and
 registers are in :doc:`interface`, the floorplan in :doc:`floorplan`.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 is an ECO on release 1.0's routed layout, so the outline, the
-pins, their order and the place of every cell of 1.0 stay as they were, and
-the top keeps its floorplan. ``make eco-lef-pins`` holds the pins of its LEF
-to those of release 1.0, shape for shape. For the top it changes three
-things:
+Three releases share the outline, the pins and their order, so the top
+keeps one floorplan for all of them. ``make eco-lef-pins`` and ``make
+power-lef-pins`` hold the LEF pins of releases 1.1 and 1.2 to those of
+release 1.0, shape for shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - What it is
+     - Signed off
+     - Views
+   * - 1.0
+     - The first layout (commit c4ed604)
+     - yes
+     - ``make views``, ``build/layout/``
+   * - 1.1
+     - An ECO on 1.0's routed layout: stream mask, weight-write report,
+       6 ps of hold at FF
+     - no, equivalence open (``signoff/pending``)
+     - ``make eco-views``, ``build/eco/layout/``
+   * - 1.2
+     - Release 1.1's function laid out anew with less logic power while
+       streaming
+     - no, logic power in the window over its target (``signoff/pending``)
+     - ``make power-views``, ``build/power/layout/``
+
+The top takes release 1.0's views, because release 1.0 is the only release
+that is signed off. Releases 1.1 and 1.2 are not, and the top should not
+take their views until one of them is. Their figures are given below so
+that the top can plan for them, release 1.2's from the clean-clone run of
+runs/12.
+
+Release 1.1 changed three things for the top, and release 1.2 keeps them:
 
 * CONFIG[23:20] is the stream mask (:doc:`interface`). With the mask at 0
   the block behaves as release 1.0.
@@ -21,12 +50,11 @@ things:
   also be reported dropped, and the host then writes it again.
 * Hold at FF is at least 6 ps inside the block in both modes (below).
 
-The top should take the views of release 1.1, which ``make eco-views``
-builds into ``build/eco/layout/``. Their SPEF (``meq.spef``), both timing
-models and both constraint views are made on sign-off's own extraction of
-the final layout, so the top reads the slack that sign-off reports (see
-Read-back against sign-off). ``make eco-check-views`` reads them back as
-``make check-views`` reads those of release 1.0.
+The SPEF (``meq.spef``), both timing models and both constraint views of
+releases 1.1 and 1.2 are made on sign-off's own extraction of the final
+layout, so the top reads the slack that sign-off reports (see Read-back
+against sign-off). Release 1.0's views are made on the router's
+extraction.
 
 Hold margin for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -42,7 +70,11 @@ its own hold cells, whose parasitics it can only estimate before they are
 routed. It chooses the ends on sign-off's own parasitics, because on
 release 1.0 the router's extraction read hold 2.6 ps more hopeful than
 sign-off on the same layout, since its extraction holds 7.4% more
-capacitance (see Read-back against sign-off). The worst hold ends are at the data inputs of
+capacitance (see Read-back against sign-off). Release 1.2's flow ends with
+the same stage on sign-off's extraction of its own routed layout, padding
+to 7 ps, with no correction of the router's extraction, which read hold
+2.6 ps more hopefully than sign-off on release 1.0 and 0.2 ps more
+cautiously on release 1.1. The worst hold ends are at the data inputs of
 the weight SRAMs, whose timing view is typical only, so their slack is an
 estimate.
 
@@ -166,6 +198,12 @@ either way.
 
 Read-back against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's views are made and read back in the same way (``make
+power-check-views``). In the release run (runs/12) they missed sign-off by
+more than 1 ps in four of eight figures, by up to 3.3 ps, so release 1.2's
+views do not yet meet the 1 ps rule. The read-back was not run again after
+the setup repair of runs/12.
 
 Release 1.1's read-back gives sign-off's slack to within 0.6 ps in every
 mode and corner. ``make eco-check-views`` compares each figure with sign-off's
@@ -444,12 +482,74 @@ Power
 
 VDD and VSS are M9 straps 1 um wide, each net at a pitch of 7.56 um, and
 the abstract shows them as the block's power pins. The top's grid must land
-on them from above, on M9 or through its own vias from a higher layer. On
-the workload of the testbench the block takes about 56.5 mW at the typical
-corner, 51.0 mW of it the SRAMs at the powers that the specification gives
-(runs/05). The static drop inside the block is 1.10% with ideal supplies at
-its pins, so the top's own drop comes on top of that and must stay within
-the rest of the 3% budget.
+on them from above, on M9 or through its own vias from a higher layer.
+
+The block streams all the time in the modem, so power and IR drop are given
+for the power window of the testbench's workload, from the first output
+symbol of the first block to the last input bin of the last block (3.92 us,
+``signoff/window.toml``), and for the whole run, which is mostly weight
+loading with the datapath stopped. All figures are sign-off's at the
+typical corner (runs/10, runs/11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Window, total
+     - 82.172
+     - 82.198
+     - 79.690
+   * - Window, logic
+     - 30.165
+     - 30.192
+     - 27.547
+   * - Window, SRAMs
+     - 52.006
+     - 52.006
+     - 52.143
+   * - Window, clock, sequential, combinational
+     - 3.52, 11.51, 15.13
+     - 3.52, 11.52, 15.15
+     - 3.20, 9.75, 14.60
+   * - Whole run, total
+     - 56.482
+     - 56.489
+     - 56.251
+
+Of the SRAMs' 52.0 mW in the window, 31.0 mW is the fakeram views' own
+Liberty power and 21.0 mW the figures that the specification adds (3.0 mW
+for each of the four weight macros, 1.5 mW for each of the six buffer
+banks). Over the whole run the Liberty part is 30.0 mW. Earlier notes gave
+all 51.0 mW of the whole run as the specification's figures, which was
+wrong.
+
+The static drop inside the block, with ideal supplies at its pins, is taken
+at the window's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Drop in the window
+     - Left to the top of 3%
+   * - 1.0
+     - 1.103%
+     - 1.897%
+   * - 1.1
+     - 1.103%
+     - 1.897%
+   * - 1.2
+     - 1.535%
+     - 1.465%
+
+The SRAMs' current sets the drop of releases 1.0 and 1.1, which is the same
+in the window as over the whole run. Release 1.2's drop is higher although
+its power is lower; the cause was not traced in this round. The top's own drop comes on top of the block's and must stay
+within what the block leaves. Release 1.2's figures are from the release
+run of commit 3f13908 (runs/12).
 
 Open items
 ----------
@@ -459,8 +559,15 @@ Open items
   are estimates, and the GDS holds empty cells for them.
 * Release 1.0 has 2.4 ps of hold slack at FF (runs/05), on the data input
   of a weight macro. A top that times it flat should expect hold a few
-  picoseconds worse than the block alone, and should take release 1.1,
-  which keeps 6 ps.
+  picoseconds worse than the block alone. Releases 1.1 and 1.2 keep 6 ps,
+  but neither is signed off.
+* Release 1.2 is not signed off: its logic power in the window is
+  27.547 mW against the target of 27.17 mW (``signoff/pending``,
+  runs/11), setup misses by 1.4 ps at one scan input, and its clock skew
+  (47.3 ps) and views' read-back missed their own checks (runs/12). Its
+  derotator product path has less setup slack than release 1.1's +26.1 ps
+  (+18.0 ps in runs/11), set by the new placement and routing before any
+  power change.
 * Release 1.1 is not signed off: sign-off's equivalence check leaves 72
   registers of lane 0's weight-update products undecided
   (``signoff/pending``). Synthesis of the patched RTL maps those products in

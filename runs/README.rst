@@ -9,7 +9,8 @@ placed cells with the tree, hold and port buffers once routed.
 
 Release 1.0 is commit c4ed604. Release 1.1, an ECO on release 1.0's routed
 layout, was first built at commit 4d8da9f, and its closure round was run at
-commit 9da81e3.
+commit 9da81e3. Release 1.2, release 1.1's function laid out anew with less
+logic power, was built in runs/11 and released in runs/12.
 
 RTL freeze is at commit 56b3ced, with the outline fixed at a core of
 240.624 x 120.420 um and a die of 244.944 x 124.740 um (30,554 um2). Every
@@ -148,3 +149,44 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 8,091 (1.1), 8,075 (1.0)
      - 52,282 (1.1), 52,100 (1.0)
+   * - :doc:`10-power-baseline`
+     - ab3c4c1
+     - release 1.1's final layout, power and IR in the power window (logic 30.192 mW, IR 1.103%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`11-release-1-2`, attempt 2
+     - ecf837e
+     - release 1.2 to GDS, whole sign-off: FAIL on rtl, frozen, goals (logic 27.440 mW), record; 27 passed
+     - +11.6
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0
+     - 8,081
+     - 52,581
+   * - :doc:`12-release-1-2`
+     - 3f13908
+     - fresh clone to GDS, all three releases: 1.0 PASS (29 passed), 1.1 OPEN (equiv listed), 1.2 FAIL (setup -10.1 ps at 3 scan-input ends; power goal listed, 27.547 mW); recorded
+     - +26.1 (1.0, 1.1), -10.1 (1.2)
+     - -0.027 (1.2)
+     - +2.4 (1.0), +7.0 (1.1), +7.3 (1.2, FF)
+     - 0
+     - 0
+     - 8,075 (1.0), 8,091 (1.1), 8,130 (1.2)
+     - 52,100 (1.0), 52,282 (1.1), 53,283 (1.2)
+   * - :doc:`12-release-1-2`, setup repair
+     - f3a7cd9
+     - same clone, release 1.2 alone from its hold stage, whole sign-off: FAIL (setup -1.4 ps at one scan input; power goal listed, 27.615 mW); own checks not run
+     - -1.4
+     - -0.001
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 8,147
+     - 53,467
+
