@@ -558,6 +558,18 @@ power-check-views: power-views $(PWR_SIGNOFF_REPORT)
 	$(call check_logs,$(PWR)/layout/check_views.log)
 	python3 scripts/check_views.py --report $(PWR)/layout/check_views.rpt --signoff $(PWR_SIGNOFF_REPORT)
 
+# Each scan input's path to the first flop of its chain on sign-off's
+# extraction: distance, wire, repeaters and slack in the functional mode.
+power-scan-input-report: $(PWR)/final_rc/done scripts/report_scan_inputs.tcl
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SIGNOFF_RC=$(PWR_RC) MEQ_REPORT=$(PWR)/layout/scan_inputs.tsv \
+	  $(call route,scripts/report_scan_inputs.tcl,$(PWR)/layout/scan_inputs.log)
+	cat $(PWR)/layout/scan_inputs.tsv
+
+eco-scan-input-report: $(ECO)/final_rc/done scripts/report_scan_inputs.tcl
+	MEQ_LAYOUT_DIR=$(ECO)/layout MEQ_SIGNOFF_RC=$(ECO)/final_rc/parasitics MEQ_REPORT=$(ECO)/layout/scan_inputs.tsv \
+	  $(call route,scripts/report_scan_inputs.tcl,$(ECO)/layout/scan_inputs.log)
+	cat $(ECO)/layout/scan_inputs.tsv
+
 $(PWR)/layout/final.png: $(PWR)/layout/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_STAGE=final openroad -exit -no_init flow/picture.tcl > $(PWR)/layout/picture.log 2>&1
 

@@ -345,13 +345,64 @@ proc report_window_power {{scene {}}} {
   }
 }
 
+# The buffers and inverters from each scan input to the first flop of its
+# chain. That flop is a host register up to 300 um away, so the wire is
+# driven by a string of repeaters.
+proc scan_input_repeaters {} {
+  set block [ord::get_db_block]
+  set repeaters {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      set inst [lindex $loads 0]
+      if {[llength $loads] != 1 || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        break
+      }
+      lappend repeaters $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+  return $repeaters
+}
+
 proc recover_power_routed {margin scene} {
   if {![info exists ::env(MEQ_ACTIVITY)]} {
     return
   }
   report_window_power $scene
   open_edit_session
+
+  # The scan input repeaters get their sizes back after the recovery. Sized
+  # down on the router's extraction, which reads these long wires more
+  # hopefully than sign-off, they missed setup at sign-off by up to 10 ps.
+  # Held out of the recovery instead, they changed its course, and its last
+  # step then fell under the margin and took the whole recovery back.
+  set sizes {}
+  foreach inst [scan_input_repeaters] {
+    dict set sizes [$inst getName] [$inst getMaster]
+  }
   repair_timing -recover_power 100 -setup_margin $margin
+  set restored 0
+  dict for {name master} $sizes {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "power recovery removed the scan input repeater $name"
+    }
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "power recovery: $restored of [dict size $sizes] scan input repeaters restored"
   detailed_placement
   check_placement
   route_edit_session
