@@ -19,6 +19,61 @@ open_edit_session
 
 report_corners
 
+# MACRO CLOCK PINS
+# The tree builder balances each SRAM clock pin with the registers on its
+# estimate, but on routed wires one bin-buffer SRAM came out 28 ps ahead of
+# the mean of clk, which alone set the clock skew. An SRAM that leads the
+# mean of its clock by more than the limit gets a clock buffer at its pin,
+# of the size that brings it nearest to half the limit, so that its inputs
+# need as little new hold padding as the skew allows.
+set macro_clock_lead 15          ;# ps
+set macro_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+proc mean_arrival {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc clock_lead {pin clock} {
+  return [expr {[mean_arrival $clock] - [get_property $pin arrival_max_rise]}]
+}
+remember_cells
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/clk"]
+  set clock [get_name [get_property $pin clocks]]
+  set lead [clock_lead $pin $clock]
+  puts [format "macro %s: clock pin %.1f ps before the mean of %s" [$inst getName] $lead $clock]
+  if {$lead <= $macro_clock_lead} {
+    continue
+  }
+  set box [[$inst findITerm clk] getBBox]
+  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell [lindex $macro_clock_buffers 0] \
+    -location [list [expr {[$box xCenter] / $dbu - 2.0}] [expr {[$box yCenter] / $dbu}]] \
+    -buffer_name clkbuf_macro_delay_ -net_name clknet_macro_delay_]
+  set best {}
+  foreach cell $macro_clock_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    set lead [clock_lead $pin $clock]
+    puts [format "  with %s: %.1f ps before the mean" $cell $lead]
+    set distance [expr {abs($lead - 0.5 * $macro_clock_lead)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $cell $distance]
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  $buffer setDoNotTouch 1
+  puts [format "macro %s: %s added at the clock pin, now %.1f ps before the mean" [$inst getName] \
+    [lindex $best 0] [clock_lead $pin $clock]]
+}
+collect_new_cells clock
+
 # SETUP ON SIGN-OFF'S PARASITICS
 # The router's extraction read some long port paths more hopefully than
 # sign-off after power recovery (-4 ps here where the router gave +6.6 ps),
