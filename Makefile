@@ -498,10 +498,24 @@ $(PWR)/rc/done: $(STAMPS)/power_rc.sum
 
 $(STAMPS)/power_hold.sum: $(PWR)/rc/done FORCE
 	@$(call stamp,$(PWR)/layout/eco.def $(PWR)/rc/parasitics/SS.spef $(PWR)/rc/parasitics/FF.spef \
-	  flow/hold.tcl eco/common.tcl tools/eco_hooks.tcl flow/settings.tcl $(SDC) $(ROUTER_FILES))
+	  flow/hold.tcl flow/settle.tcl eco/common.tcl tools/eco_hooks.tcl flow/settings.tcl signoff/meq_power.toml \
+	  $(SDC) $(ROUTER_FILES))
+
+# Once the hold cells are routed, sign-off extracts the stage again and
+# flow/settle.tcl checks it, repairing and routing the ends under its floors.
+# Three rounds at most, and the last must find nothing to repair.
+PWR_SETTLE_ROUNDS := 3
 
 $(PWR)/layout/hold.odb: $(STAMPS)/power_hold.sum
+	rm -f $(PWR)/layout/settle_*.log
 	$(PWR_ENV) MEQ_SIGNOFF_RC=$(PWR)/rc/parasitics $(call route,flow/hold.tcl,$(PWR)/layout/hold.log)
+	for round in $$(seq $(PWR_SETTLE_ROUNDS)); do \
+	  signoff run signoff/meq_power.toml -D layout=hold --only parasitics --out $(PWR)/hold_rc || exit 1; \
+	  $(PWR_ENV) MEQ_SIGNOFF_RC=$(PWR)/hold_rc/parasitics MEQ_SETTLE_STAGE=hold \
+	    MEQ_SETTLE_REPAIR=$$([ $$round -lt $(PWR_SETTLE_ROUNDS) ] && echo 1 || echo 0) \
+	    $(call route,flow/settle.tcl,$(PWR)/layout/settle_$$round.log) || exit 1; \
+	  grep -qx settled $(PWR)/layout/hold_settle.txt && exit 0; \
+	done; exit 1
 
 $(STAMPS)/power_final.sum: $(PWR)/layout/hold.odb FORCE
 	@$(call stamp,$(PWR)/layout/hold.def flow/final.tcl flow/settings.tcl $(ROUTER_FILES))
@@ -521,8 +535,11 @@ $(PWR)/layout/final.gds: $(PWR)/layout/final.odb flow/gds.py
 $(STAMPS)/power_final_rc.sum: $(PWR)/layout/final.odb FORCE
 	@$(call stamp,$(PWR)/layout/final.def signoff/meq_power.toml)
 
-$(PWR)/final_rc/done: $(STAMPS)/power_final_rc.sum
+# The last setup and hold check of the final layout, on this extraction.
+$(PWR)/final_rc/done: $(STAMPS)/power_final_rc.sum flow/settle.tcl
 	signoff run signoff/meq_power.toml --only parasitics --out $(PWR)/final_rc
+	$(PWR_ENV) MEQ_SIGNOFF_RC=$(PWR)/final_rc/parasitics MEQ_SETTLE_STAGE=final MEQ_SETTLE_REPAIR=0 \
+	  $(call route,flow/settle.tcl,$(PWR)/layout/settle_final.log)
 	touch $@
 
 PWR_RC := $(PWR)/final_rc/parasitics
@@ -579,7 +596,8 @@ $(PWR)/layout/global_route_congestion.png: $(PWR)/layout/global_route.odb flow/c
 power-pictures: $(PWR)/layout/final.png $(PWR)/layout/global_route_congestion.png
 
 power-route-logs: $(PWR)/layout/final.odb
-	$(call check_logs,$(addprefix $(PWR)/layout/,$(STAGES:%=%.log) $(ROUTE_STAGES:%=%.log) hold.log))
+	$(call check_logs,$(addprefix $(PWR)/layout/,$(STAGES:%=%.log) $(ROUTE_STAGES:%=%.log) hold.log) \
+	  $(wildcard $(PWR)/layout/settle_*.log))
 
 # The bench of release 1.1, locked, with the checks inside the design that
 # the make runs add (tb/meq_tb.f). A failing run prints its first errors.
