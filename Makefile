@@ -217,6 +217,7 @@ check-cases:
 	@$(call expect_fail,python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_shift_sim/broken_chains.v --chains tests/cases/scan_shift_sim/broken_chains.tsv $(addprefix --liberty ,$(CELL_LIBS)) --work build/cases/scan -- $(call simulator_command,build/cases/scan/files.f,meq_scan_tb),scan_shift)
 	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/session.rpt --interface tests/cases/check_views/interface.rst,views)
 	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/signoff_apart/session.rpt --interface tests/cases/check_views/interface.rst --signoff tests/cases/check_views/signoff_apart/report.json,views_signoff)
+	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/corners_apart/check_views_ss.rpt --report tests/cases/check_views/corners_apart/check_views_ff.rpt --interface tests/cases/check_views/interface.rst --signoff tests/cases/check_views/corners_apart/report.json,views_corners)
 	@$(call expect_fail,python3 scripts/compare_cones.py tests/cases/compare_cones/reference.v tests/cases/compare_cones/changed_gate.v 'u_lane.update*',cones)
 	@$(call expect_fail,python3 scripts/compare_lef_pins.py tests/cases/compare_lef_pins/reference.lef tests/cases/compare_lef_pins/moved_pin.lef,lef_pins)
 	@$(call expect_fail,python3 scripts/xprop_sim.py --design tests/cases/xprop_sim/design.json --work build/cases/xprop -- $(call simulator_command,build/cases/xprop/files.f,meq_xprop_tb),xprop)

@@ -10,9 +10,16 @@ import tomllib
 VIEWS = ["gds", "lef", "liberty_ss", "liberty_ff", "netlist", "spef", "sdc_func", "sdc_shift"]
 LOADED = ["platform", "lef", "liberty_ss", "liberty_ff", "netlist", "spef", "sdc_func", "sdc_shift",
           "scene_func", "scene_shift"]
+CORNERS = ("ss", "ff")
 SIGNOFF_TOLERANCE_PS = 1.0
 EDGE_LAYERS = {"west": "pin_layer_horizontal", "east": "pin_layer_horizontal",
                "north": "pin_layer_vertical", "south": "pin_layer_vertical"}
+
+
+def corner_views(corner):
+    """Views and reads of a session that reads back one corner alone."""
+    views = ["gds", "lef", f"liberty_{corner}", "netlist", "spef", f"sdc_func_{corner}", f"sdc_shift_{corner}"]
+    return views, views[1:] + ["platform", "scene_func", "scene_shift"]
 
 
 class CheckError(Exception):
@@ -23,13 +30,15 @@ class CheckError(Exception):
 def read_report(path):
     report = {"files": {}, "missing": [], "loaded": set(), "errors": [], "macro": None,
               "lef_pins": {}, "liberty_pins": {"ss": {}, "ff": {}}, "ports": {}, "slack": {},
-              "end": False}
+              "end": False, "corner": None}
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
             words = line.split()
             kind = words[0] if words else ""
             try:
-                if kind == "file" and len(words) == 4:
+                if kind == "corner" and len(words) == 2 and words[1] in CORNERS and number == 1:
+                    report["corner"] = words[1]
+                elif kind == "file" and len(words) == 4:
                     report["files"][words[1]] = words[2]
                 elif kind == "missing" and len(words) == 3:
                     report["missing"].append(f"{words[1]} ({words[2]})")
@@ -58,7 +67,35 @@ def read_report(path):
                 raise CheckError(f"{path}:{number}: cannot read '{line.rstrip()}'")
     if not report["end"]:
         raise CheckError(f"{path}: the session stopped before its end line")
+    corner = report["corner"]
+    if corner:
+        other = [f"slack {' '.join(key)}" for key in report["slack"] if key[1] != corner]
+        other += [f"pins of the {name} model" for name in CORNERS if name != corner and report["liberty_pins"][name]]
+        if other:
+            raise CheckError(f"{path}: the session of corner {corner} reports another corner ({other[0]})")
     return report
+
+
+def merge_corners(reports):
+    """One report of the views from the sessions of each corner."""
+    corners = [report["corner"] for report in reports]
+    if None in corners:
+        raise CheckError("a report of one corner is mixed with a report of both")
+    for corner in CORNERS:
+        if corners.count(corner) != 1:
+            raise CheckError(f"{corners.count(corner)} read-back reports of corner {corner}, not 1")
+    by_corner = {report["corner"]: report for report in reports}
+    first, second = (by_corner[corner] for corner in CORNERS)
+    merged = dict(first)
+    merged["files"] = {**second["files"], **first["files"]}
+    merged["loaded"] = first["loaded"] | second["loaded"]
+    merged["liberty_pins"] = {corner: by_corner[corner]["liberty_pins"][corner] for corner in CORNERS}
+    merged["slack"] = {**first["slack"], **second["slack"]}
+    misses = []
+    for key, label in (("macro", "abstract"), ("lef_pins", "LEF pins"), ("ports", "netlist ports")):
+        if first[key] != second[key]:
+            misses.append(f"the {label} differ between the sessions of {' and '.join(CORNERS)}")
+    return merged, misses
 
 
 # PORT PLAN
@@ -366,19 +403,20 @@ def output_margins(library, cell, outputs, clock, period, uncertainty, low, high
 
 
 # CHECKS
-def check_files(report):
+def check_files(report, views=VIEWS, loaded=LOADED, title="VIEWS"):
     misses = list(report["missing"]) + list(report["errors"])
-    misses += [f"{view}: not in the session report" for view in VIEWS
+    misses += [f"{view}: not in the session report" for view in views
                if view not in report["files"] and not any(miss.startswith(view + " ") for miss in report["missing"])]
     noted = report["missing"] + report["errors"]
-    misses += [f"{view}: not read" for view in LOADED if view not in report["loaded"]
+    misses += [f"{view}: not read" for view in loaded if view not in report["loaded"]
                and not any(entry.startswith(view + " ") or entry.startswith(view + ":") for entry in noted)]
-    print("VIEWS")
-    for view in VIEWS:
+    print(title)
+    width = max(11, *map(len, views))
+    for view in views:
         state = "loaded" if view in report["loaded"] else ("present" if view in report["files"] else "MISSING")
         if view == "gds" and view in report["files"]:
             state = "present, not read"
-        print(f"  {view:11s} {report['files'].get(view, '-'):40s} {state}")
+        print(f"  {view:{width}s} {report['files'].get(view, '-'):40s} {state}")
     for miss in misses:
         print(f"  MISS {miss}")
     return misses
@@ -506,7 +544,8 @@ def check_signoff(slack, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Read-back check of the hand-off views.")
-    parser.add_argument("--report", default="build/layout/check_views.rpt")
+    parser.add_argument("--report", action="append",
+                        help="session report; give one report of each corner for views read back a corner a session")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/meq.limits.toml")
@@ -515,12 +554,21 @@ def main():
 
     misses = []
     try:
-        for path in (args.report, args.interface, args.settings, args.limits) + ((args.signoff,) if args.signoff else ()):
+        paths = args.report or ["build/layout/check_views.rpt"]
+        for path in paths + [args.interface, args.settings, args.limits] + ([args.signoff] if args.signoff else []):
             open(path).close()
-        report = read_report(args.report)
+        reports = [read_report(path) for path in paths]
         plan = read_port_table(args.interface)
         settings = read_settings(args.settings)
-        misses += check_files(report)
+        if len(reports) == 1 and reports[0]["corner"] is None:
+            report = reports[0]
+            misses += check_files(report)
+        else:
+            for each in reports:
+                views, loaded = corner_views(each["corner"]) if each["corner"] else (VIEWS, LOADED)
+                misses += check_files(each, views, loaded, f"VIEWS, {str(each['corner']).upper()} SESSION")
+            report, differences = merge_corners(reports)
+            misses += differences
         misses += check_pins(report, plan, settings)
         if any(f"liberty_{corner}" not in report["loaded"] for corner in ("ss", "ff")):
             raise CheckError("a timing model did not load, so its arcs are not compared")

@@ -1,6 +1,23 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set report [open $layout_dir/check_views.rpt w]
+# Release 1.2 reads its views back one corner a session, as sign-off times
+# them, from views written for that corner alone.
+set corners {ss ff}
+set report_name check_views.rpt
+if {[info exists ::env(MEQ_VIEW_CORNER)]} {
+  set corners $::env(MEQ_VIEW_CORNER)
+  if {$corners ni {ss ff}} {
+    error "unknown corner $corners"
+  }
+  set report_name check_views_$corners.rpt
+}
+set report [open $layout_dir/$report_name w]
+set suffix ""
+if {[llength $corners] == 1} {
+  puts $report "corner $corners"
+  set suffix _$corners
+}
+set corner_liberty [dict create ss $liberty_files ff $fast_liberty_files]
 
 # Every failure to read is written to the report, and the session goes on
 # with the next view, so that the report names all of them.
@@ -16,15 +33,14 @@ proc load {view script} {
 # VIEW FILES
 set spef_view final.spef
 if {[info exists ::env(MEQ_SPEF_VIEW)]} { set spef_view $::env(MEQ_SPEF_VIEW) }
-set views [list \
-  gds final.gds \
-  lef meq.lef \
-  liberty_ss meq_ss.lib \
-  liberty_ff meq_ff.lib \
-  netlist final.v \
-  spef $spef_view \
-  sdc_func meq_func.sdc \
-  sdc_shift meq_shift.sdc]
+set views [list gds final.gds lef meq.lef]
+foreach corner $corners {
+  lappend views liberty_$corner meq_$corner.lib
+}
+lappend views netlist final.v spef $spef_view
+foreach mode {func shift} {
+  lappend views sdc_$mode$suffix meq_$mode$suffix.sdc
+}
 foreach {view name} $views {
   set path($view) $layout_dir/$name
   if {[file isfile $path($view)] && [file size $path($view)] > 0} {
@@ -43,7 +59,7 @@ load platform {
   foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
   }
-  foreach file [lsort -unique [concat $liberty_files $fast_liberty_files]] {
+  foreach file [lsort -unique [concat {*}[lmap corner $corners { dict get $corner_liberty $corner }]]] {
     read_liberty $file
   }
 }
@@ -51,18 +67,20 @@ load platform {
 # VIEWS AS THE TOP READS THEM
 set netlist_linked 0
 set lef_read [load lef { read_lef $path(lef) }]
-foreach corner {ss ff} {
+foreach corner $corners {
   load liberty_$corner { read_liberty $path(liberty_$corner) }
 }
 if {[load netlist { read_verilog $path(netlist); link_design meq }]} {
   set netlist_linked 1
   load spef { read_spef -name routed $path(spef) }
-  load sdc_func { read_sdc -mode func $path(sdc_func) }
-  load sdc_shift { read_sdc -mode shift $path(sdc_shift) }
+  foreach mode {func shift} {
+    load sdc_$mode$suffix { read_sdc -mode $mode $path(sdc_$mode$suffix) }
+  }
   foreach mode {func shift} {
     load scene_$mode {
-      define_scene ${mode}_ss -mode $mode -liberty $liberty_files -spef routed
-      define_scene ${mode}_ff -mode $mode -liberty $fast_liberty_files -spef routed
+      foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_liberty $corner] -spef routed
+      }
     }
   }
 }
@@ -90,7 +108,7 @@ if {$lef_read && $master ne "NULL"} {
 }
 
 # MODEL PINS
-foreach corner {ss ff} {
+foreach corner $corners {
   foreach pin [get_lib_pins -quiet meq_$corner/meq/*] {
     puts $report "liberty_pin $corner [get_name $pin] [get_property $pin direction]"
   }
@@ -102,7 +120,7 @@ if {$netlist_linked} {
     puts $report "port [$bterm getName] [$bterm getSigType] [$bterm getIoType]"
   }
   foreach mode {func shift} {
-    foreach corner {ss ff} {
+    foreach corner $corners {
       foreach side {max min} {
         puts $report [format "slack %s %s %s %.2f" $mode $corner $side \
           [worst_slack -$side -scene ${mode}_$corner]]
