@@ -537,13 +537,21 @@ $(PWR)/layout/meq_%.lib: $(PWR)/layout/final.odb $(PWR)/final_rc/done flow/abstr
 
 $(PWR)/layout/meq.lef: $(PWR)/layout/meq_ss.lib
 
-$(PWR)/layout/meq_func.sdc $(PWR)/layout/meq_shift.sdc: $(PWR)/layout/meq_%.sdc: \
-  $(PWR)/layout/final.odb $(PWR)/final_rc/done flow/mode_sdc.tcl constraints/meq_%.sdc
-	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SIGNOFF_RC=$(PWR_RC) MEQ_MODE=$* \
-	  $(call route,flow/mode_sdc.tcl,$(PWR)/layout/mode_sdc_$*.log)
+# One constraint view for each mode and corner, each written in a session
+# of its corner alone, so that its port budgets count from the register that
+# sign-off picks at that corner. OpenROAD writes them, because it times as
+# sign-off does and the router picked other registers.
+PWR_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,ss ff,$(PWR)/layout/meq_$(mode)_$(corner).sdc))
+
+$(PWR_SDC_VIEWS): $(PWR)/layout/meq_%.sdc: $(PWR)/layout/final.def $(PWR)/final_rc/done flow/corner_sdc.tcl \
+  flow/settings.tcl $(SDC)
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SIGNOFF_RC=$(PWR_RC) MEQ_SIGNOFF_LIBERTY=$(PWR)/final_rc/liberty \
+	  MEQ_MODE=$(word 1,$(subst _, ,$*)) MEQ_CORNER=$(word 2,$(subst _, ,$*)) \
+	  openroad -no_splash -no_init -threads 4 -exit flow/corner_sdc.tcl > $(PWR)/layout/corner_sdc_$*.log 2>&1
+	$(call check_logs,$(PWR)/layout/corner_sdc_$*.log)
 
 power-views: $(PWR)/layout/final.gds $(PWR)/layout/meq.lef $(PWR)/layout/meq_ss.lib $(PWR)/layout/meq_ff.lib \
-  $(PWR)/layout/final.v $(PWR)/layout/meq.spef $(PWR)/layout/meq_func.sdc $(PWR)/layout/meq_shift.sdc
+  $(PWR)/layout/final.v $(PWR)/layout/meq.spef $(PWR_SDC_VIEWS)
 
 $(STAMPS)/power_slack.sum: $(PWR)/layout/final.odb FORCE
 	@$(call stamp,$(PWR)/layout/final.def signoff/meq_power.toml signoff/meq.limits.toml $(SDC))
@@ -553,11 +561,16 @@ $(PWR)/so-slack/report.json: $(STAMPS)/power_slack.sum
 
 PWR_SIGNOFF_REPORT ?= $(PWR)/so-slack/report.json
 
+# Each corner is read back in a session of its own, as sign-off times it.
 power-check-views: power-views $(PWR_SIGNOFF_REPORT)
-	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SPEF_VIEW=meq.spef \
-	  $(call route,scripts/check_views.tcl,$(PWR)/layout/check_views.log)
-	$(call check_logs,$(PWR)/layout/check_views.log)
-	python3 scripts/check_views.py --report $(PWR)/layout/check_views.rpt --signoff $(PWR_SIGNOFF_REPORT)
+	rm -f $(PWR)/layout/check_views_ss.rpt $(PWR)/layout/check_views_ff.rpt
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SPEF_VIEW=meq.spef MEQ_VIEW_CORNER=ss \
+	  $(call route,scripts/check_views.tcl,$(PWR)/layout/check_views_ss.log)
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SPEF_VIEW=meq.spef MEQ_VIEW_CORNER=ff \
+	  $(call route,scripts/check_views.tcl,$(PWR)/layout/check_views_ff.log)
+	$(call check_logs,$(PWR)/layout/check_views_ss.log $(PWR)/layout/check_views_ff.log)
+	python3 scripts/check_views.py --report $(PWR)/layout/check_views_ss.rpt --report $(PWR)/layout/check_views_ff.rpt \
+	  --signoff $(PWR_SIGNOFF_REPORT)
 
 $(PWR)/layout/final.png: $(PWR)/layout/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_STAGE=final openroad -exit -no_init flow/picture.tcl > $(PWR)/layout/picture.log 2>&1
