@@ -23,12 +23,17 @@ if {$corner eq "ss"} {
 # is held at 1, as in the shift mode, then passes the clock to its registers.
 # The platform's file would stop it there and change the mean arrival.
 set signoff_liberty $::env(MEQ_SIGNOFF_LIBERTY)
+set copies 0
 foreach file $files {
   set copy $signoff_liberty[file normalize $file]
   if {[file isfile $copy]} {
     set file $copy
+    incr copies
   }
   read_liberty $file
+}
+if {$copies == 0} {
+  error "no copy of a library of this corner in $signoff_liberty"
 }
 
 # LAYOUT
