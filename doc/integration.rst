@@ -123,9 +123,12 @@ column of the table names those figures for each view.
        (1.0) or by sign-off's extraction (1.1)
      - nothing
    * - Constraints
-     - ``meq_func.sdc``, ``meq_shift.sdc``
-     - each mode's constraints, written from the routed layout at SS with
-       propagated clocks
+     - ``meq_func.sdc``, ``meq_shift.sdc`` (1.0, 1.1);
+       ``meq_func_ss.sdc``, ``meq_func_ff.sdc``, ``meq_shift_ss.sdc``,
+       ``meq_shift_ff.sdc`` (1.2)
+     - each mode's constraints, written from the routed layout with
+       propagated clocks, at SS (1.0, 1.1) or at the corner that the name
+       gives (1.2)
      - nothing
 
 Both timing models carry the functional mode only, with ``scan_en`` held
@@ -146,6 +149,45 @@ them. The clocks, the crossing exceptions, the case analysis of
 cells, loads and port delays stand for the block's boundary, which the top
 replaces with its own netlist when it times the block flat.
 
+Release 1.2 hands over one constraint view for each mode and corner, and
+the top reads the view of the corner that it times. Sign-off takes the
+reference register at each corner in a run of its own, and a register near
+the mean at SS can be a few picoseconds early or late at FF. Each view is
+therefore written in a session that holds that corner alone, with the
+final DEF, sign-off's extraction and sign-off's copies of the sequential
+libraries, in which a clock gate with SE held at 1 passes the clock. The
+session runs in OpenROAD, the timer of sign-off, because the router's
+version of the budget procedure picked other registers (see Read-back
+against sign-off). On the two layouts that were read back (A and B, in
+that section) the views name these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Corner
+     - ``clk``
+     - ``hclk``
+   * - A
+     - SS
+     - ``u_bin_buffer.slot_data[22]``
+     - ``u_host.cfg_hold[78]``
+   * - A
+     - FF
+     - ``u_link.snap_data[25]``
+     - ``u_host.wt_hold[124]``
+   * - B
+     - SS
+     - ``u_loop_filter.phase[3][34]``
+     - ``u_host.cfg_hold[89]``
+   * - B
+     - FF
+     - ``g_lane[3].u_lane.projection_iq[17]``
+     - ``u_host.g_stage[0].value[7]``
+
+Both modes take the same registers at a corner, and every one of them
+equals the register that sign-off's own run names.
+
 Read-back
 ---------
 
@@ -165,8 +207,17 @@ cannot read:
   pin layer that ``flow/settings.tcl`` sets for that edge,
 * the ``bin_`` and ``sym_`` arcs of the SS model meet the port budgets,
   and those of the FF model the minimum port delays,
-* for release 1.1, the setup and hold slack of each mode at SS and FF lie
-  within 1 ps of sign-off's figures for the same layout.
+* for releases 1.1 and 1.2, the setup and hold slack of each mode at SS
+  and FF lie within 1 ps of sign-off's figures for the same layout.
+
+Release 1.2 is read back one corner a session (``make
+power-check-views``), as sign-off times it. Each session reads the
+platform's Liberty of its corner, that corner's model and the two
+constraint views of that corner, and writes its own report
+(``check_views_ss.rpt``, ``check_views_ff.rpt``). The check takes both
+reports and fails as well when the report of a corner is missing, holds a
+line of the other corner, or lacks a view, a read, a slack line or its end
+line.
 
 The budgets below, the output load and the clock uncertainties are read
 from ``signoff/meq.limits.toml``. A top that balances its tree to the
@@ -199,11 +250,116 @@ either way.
 Read-back against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's views are made and read back in the same way (``make
-power-check-views``). In the release run (runs/12) they missed sign-off by
-more than 1 ps in four of eight figures, by up to 3.3 ps, so release 1.2's
-views do not yet meet the 1 ps rule. The read-back was not run again after
-the setup repair of runs/12.
+Release 1.2's views of the release run (runs/12) missed sign-off by more
+than 1 ps in four of eight figures, by up to 3.3 ps. They were written as
+release 1.1's are, one view a mode at SS in the router, and read back with
+both corners in one session. We ran the old and the new way on two layouts
+of release 1.2, each against sign-off's slack report of the same DEF:
+layout A, on which sign-off gave func SS setup +11.58 ps, and layout B, a
+later build of the same flow, on which it gave -0.58 ps.
+The layout of the release run itself was not kept, so its figures were not
+read again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - A, old views (ps)
+     - A, per-corner views (ps)
+     - A, sign-off (ps)
+     - B, old views (ps)
+     - B, per-corner views (ps)
+     - B, sign-off (ps)
+   * - func SS setup
+     - +11.04
+     - +11.65
+     - +11.58
+     - -1.31
+     - -0.49
+     - -0.58
+   * - func SS hold
+     - +23.53
+     - +23.53
+     - +23.53
+     - +25.94
+     - +27.32
+     - +27.28
+   * - func FF setup
+     - +200.21
+     - +203.35
+     - +203.39
+     - +198.92
+     - +201.44
+     - +201.48
+   * - func FF hold
+     - +6.73
+     - +6.73
+     - +6.55
+     - +7.30
+     - +7.30
+     - +7.31
+   * - shift SS setup
+     - +4,672.42
+     - +4,672.42
+     - +4,672.46
+     - +4,630.77
+     - +4,630.77
+     - +4,630.80
+   * - shift SS hold
+     - +17.28
+     - +17.28
+     - +17.24
+     - +16.67
+     - +17.45
+     - +17.55
+   * - shift FF setup
+     - +4,824.08
+     - +4,824.08
+     - +4,824.05
+     - +4,798.60
+     - +4,798.60
+     - +4,798.61
+   * - shift FF hold
+     - +6.73
+     - +6.73
+     - +6.55
+     - +7.30
+     - +7.30
+     - +7.31
+
+The per-corner views read back within 0.2 ps of sign-off in all sixteen
+figures. The old views missed by 3.2 ps (A) and 2.6 ps (B) on func FF
+setup and by 1.3 ps on B's func SS hold. Every miss lies on a port path,
+and each comes from the reference register:
+
+* At FF the old view names the register picked at SS. On A that is
+  ``g_lane[3].u_lane.sum_out[7]``, whose late arrival at FF is 152.88 ps
+  against 149.74 ps at sign-off's ``u_link.snap_data[25]``. The worst FF
+  setup end runs from ``scan_in[14]`` to ``u_host.wt_hold[95]/SI``, and
+  its slack moves by the 3.1 ps.
+* At SS the router's version of ``at_mean_arrival`` picked another register
+  than sign-off's. It counts only edge-triggered registers, while sign-off
+  also counts the 16 lockup latches on ``hclk``, whose clock arrives 20 to
+  34 ps after the mean. On B the router's mean of ``hclk`` was 0.58 ps
+  under sign-off's and its pick ``u_host.g_stage[3].value[21]`` arrives
+  early at 215.37 ps, against 219.77 ps at sign-off's
+  ``u_host.cfg_hold[89]``. The hold of the AHB input into
+  ``u_host.weight_dropped`` then read 25.98 ps instead of 30.39 ps and
+  became the worst end.
+* For ``clk`` the candidates near the mean lie within 0.01 ps of it while
+  their arrivals differ by about 1 ps, so the two versions of the procedure
+  already part on the small differences between the two timers. The
+  router's per-corner views, written the same way as the new ones, named
+  ``g_lane[0].u_lane.detect_high_iq[10]`` at FF on A and read func FF
+  setup at +202.34 ps, 1.05 ps from sign-off.
+
+A second session was run to separate the session from the view: B's old SS
+views read back in a session of SS alone gave the same -1.31 and +25.94 ps
+as the two-corner session, so the session layout did not cause B's misses.
+The remaining differences of up to 0.18 ps are the router's timer against
+OpenSTA on the same views. We did not run the new views in a clean build of
+the release, and ``make power-check-views`` was run on copies of the two
+layouts and their sign-off files, not on ``build/power``.
 
 Release 1.1's read-back gives sign-off's slack to within 0.6 ps in every
 mode and corner. ``make eco-check-views`` compares each figure with sign-off's
@@ -564,7 +720,10 @@ Open items
 * Release 1.2 is not signed off: its logic power in the window is
   27.547 mW against the target of 27.17 mW (``signoff/pending``,
   runs/11), setup misses by 1.4 ps at one scan input, and its clock skew
-  (47.3 ps) and views' read-back missed their own checks (runs/12). Its
+  (47.3 ps) and views' read-back missed their own checks (runs/12). The
+  views are now written one corner a session and read back within 0.2 ps
+  on two layouts (Read-back against sign-off), but not yet in a run of the
+  whole release. Release 1.2's
   derotator product path has less setup slack than release 1.1's +26.1 ps
   (+18.0 ps in runs/11), set by the new placement and routing before any
   power change.
