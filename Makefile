@@ -217,6 +217,7 @@ check-cases:
 	@$(call expect_fail,python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_shift_sim/broken_chains.v --chains tests/cases/scan_shift_sim/broken_chains.tsv $(addprefix --liberty ,$(CELL_LIBS)) --work build/cases/scan -- $(call simulator_command,build/cases/scan/files.f,meq_scan_tb),scan_shift)
 	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/session.rpt --interface tests/cases/check_views/interface.rst,views)
 	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/signoff_apart/session.rpt --interface tests/cases/check_views/interface.rst --signoff tests/cases/check_views/signoff_apart/report.json,views_signoff)
+	@$(call expect_fail,python3 scripts/check_views.py --report tests/cases/check_views/corners_apart/check_views_ss.rpt --report tests/cases/check_views/corners_apart/check_views_ff.rpt --interface tests/cases/check_views/interface.rst --signoff tests/cases/check_views/corners_apart/report.json,views_corners)
 	@$(call expect_fail,python3 scripts/compare_cones.py tests/cases/compare_cones/reference.v tests/cases/compare_cones/changed_gate.v 'u_lane.update*',cones)
 	@$(call expect_fail,python3 scripts/compare_lef_pins.py tests/cases/compare_lef_pins/reference.lef tests/cases/compare_lef_pins/moved_pin.lef,lef_pins)
 	@$(call expect_fail,python3 scripts/xprop_sim.py --design tests/cases/xprop_sim/design.json --work build/cases/xprop -- $(call simulator_command,build/cases/xprop/files.f,meq_xprop_tb),xprop)
@@ -553,13 +554,21 @@ $(PWR)/layout/meq_%.lib: $(PWR)/layout/final.odb $(PWR)/final_rc/done flow/abstr
 
 $(PWR)/layout/meq.lef: $(PWR)/layout/meq_ss.lib
 
-$(PWR)/layout/meq_func.sdc $(PWR)/layout/meq_shift.sdc: $(PWR)/layout/meq_%.sdc: \
-  $(PWR)/layout/final.odb $(PWR)/final_rc/done flow/mode_sdc.tcl constraints/meq_%.sdc
-	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SIGNOFF_RC=$(PWR_RC) MEQ_MODE=$* \
-	  $(call route,flow/mode_sdc.tcl,$(PWR)/layout/mode_sdc_$*.log)
+# One constraint view for each mode and corner, each written in a session
+# of its corner alone, so that its port budgets count from the register that
+# sign-off picks at that corner. OpenROAD writes them, because it times as
+# sign-off does and the router picked other registers.
+PWR_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,ss ff,$(PWR)/layout/meq_$(mode)_$(corner).sdc))
+
+$(PWR_SDC_VIEWS): $(PWR)/layout/meq_%.sdc: $(PWR)/layout/final.def $(PWR)/final_rc/done flow/corner_sdc.tcl \
+  flow/settings.tcl $(SDC)
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SIGNOFF_RC=$(PWR_RC) MEQ_SIGNOFF_LIBERTY=$(PWR)/final_rc/liberty \
+	  MEQ_MODE=$(word 1,$(subst _, ,$*)) MEQ_CORNER=$(word 2,$(subst _, ,$*)) \
+	  openroad -no_splash -no_init -threads 4 -exit flow/corner_sdc.tcl > $(PWR)/layout/corner_sdc_$*.log 2>&1
+	$(call check_logs,$(PWR)/layout/corner_sdc_$*.log)
 
 power-views: $(PWR)/layout/final.gds $(PWR)/layout/meq.lef $(PWR)/layout/meq_ss.lib $(PWR)/layout/meq_ff.lib \
-  $(PWR)/layout/final.v $(PWR)/layout/meq.spef $(PWR)/layout/meq_func.sdc $(PWR)/layout/meq_shift.sdc
+  $(PWR)/layout/final.v $(PWR)/layout/meq.spef $(PWR_SDC_VIEWS)
 
 $(STAMPS)/power_slack.sum: $(PWR)/layout/final.odb FORCE
 	@$(call stamp,$(PWR)/layout/final.def signoff/meq_power.toml signoff/meq.limits.toml $(SDC))
@@ -569,11 +578,16 @@ $(PWR)/so-slack/report.json: $(STAMPS)/power_slack.sum
 
 PWR_SIGNOFF_REPORT ?= $(PWR)/so-slack/report.json
 
+# Each corner is read back in a session of its own, as sign-off times it.
 power-check-views: power-views $(PWR_SIGNOFF_REPORT)
-	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SPEF_VIEW=meq.spef \
-	  $(call route,scripts/check_views.tcl,$(PWR)/layout/check_views.log)
-	$(call check_logs,$(PWR)/layout/check_views.log)
-	python3 scripts/check_views.py --report $(PWR)/layout/check_views.rpt --signoff $(PWR_SIGNOFF_REPORT)
+	rm -f $(PWR)/layout/check_views_ss.rpt $(PWR)/layout/check_views_ff.rpt
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SPEF_VIEW=meq.spef MEQ_VIEW_CORNER=ss \
+	  $(call route,scripts/check_views.tcl,$(PWR)/layout/check_views_ss.log)
+	MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SPEF_VIEW=meq.spef MEQ_VIEW_CORNER=ff \
+	  $(call route,scripts/check_views.tcl,$(PWR)/layout/check_views_ff.log)
+	$(call check_logs,$(PWR)/layout/check_views_ss.log $(PWR)/layout/check_views_ff.log)
+	python3 scripts/check_views.py --report $(PWR)/layout/check_views_ss.rpt --report $(PWR)/layout/check_views_ff.rpt \
+	  --signoff $(PWR_SIGNOFF_REPORT)
 
 # Each scan input's path to the first flop of its chain on sign-off's
 # extraction: distance, wire, repeaters and slack in the functional mode.
