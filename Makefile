@@ -4,6 +4,9 @@ SHELL := /bin/bash
 
 include tools/meq.mk
 
+# The flow, synthesis and checks read the platform from the environment.
+export FLOW_HOME
+
 # Release 1.0's RTL and bench stand as a tree of their own. rtl/ and tb/
 # carry the newest function: release 1.1's with release 1.2's changes, and
 # the bench of release 1.1.
