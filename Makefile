@@ -447,6 +447,7 @@ $(PWR)/synth/meq.v: $(STAMPS)/power_synth.sum
 # the placement stage reads to report power, and the stage after detailed
 # routing to give spare setup slack back as power.
 PWR_ACTIVITY := $(PWR)/activity/window.saif
+ACTIVITY_THREADS ?= 8
 
 $(STAMPS)/power_activity.sum: $(PWR)/synth/meq.v FORCE
 	@$(call stamp,$(PWR)/synth/meq.v scripts/window_activity.py scripts/cell_models.py signoff/window.toml \
@@ -456,7 +457,7 @@ $(PWR_ACTIVITY): $(STAMPS)/power_activity.sum
 	rm -rf $(PWR)/activity
 	python3 scripts/window_activity.py --netlist $(PWR)/synth/meq.v $(addprefix --liberty ,$(CELL_LIBS)) \
 	  $(addprefix --model ,$(wildcard tb/models/fakeram*.sv)) --bench tb/meq_model_pkg.sv --bench tb/meq_tb.sv \
-	  --work $(PWR)/activity --threads 4
+	  --work $(PWR)/activity --threads $(ACTIVITY_THREADS)
 
 power-activity: $(PWR_ACTIVITY)
 

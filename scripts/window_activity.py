@@ -105,12 +105,15 @@ def main():
         with open(probe, "w") as handle:
             handle.write(PROBE.format(start=start, stop=stop, length=stop - start, saif=saif))
         files = [os.path.abspath(p) for p in args.model + [cells, args.netlist] + args.bench + [probe]]
+        # Verilator leaves the compile to the jobserver of a calling make, which
+        # gave it that make's one or two slots. It runs its own make -j instead.
+        environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
         build = subprocess.run(
             ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps", "-j", str(args.threads),
              "--top-module", "meq_tb", "-Mdir", os.path.join(args.work, "obj"),
              "-o", "bench"] + files,
-            stdout=open(os.path.join(args.work, "build.log"), "w"), stderr=subprocess.STDOUT)
+            stdout=open(os.path.join(args.work, "build.log"), "w"), stderr=subprocess.STDOUT, env=environment)
         if build.returncode != 0:
             raise ActivityError(f"the build failed, see {args.work}/build.log")
         log_path = os.path.join(args.work, "run.log")
