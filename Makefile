@@ -628,8 +628,12 @@ $(PWR)/layout/%.v: $(PWR)/layout/%.odb scripts/write_netlist.tcl
 
 power-equiv: $(PWR)/equiv/equivalent
 
+# The early sign-off takes every core of the host unless EARLY_CORES bounds it.
+EARLY_CORES ?=
+
 power-early: $(PWR)/layout/repair.def
-	signoff run signoff/meq_power.toml --early $(PWR)/layout/repair.def --out $(PWR)/signoff-early
+	signoff run signoff/meq_power.toml --early $(PWR)/layout/repair.def $(if $(EARLY_CORES),-j $(EARLY_CORES)) \
+	  --out $(PWR)/signoff-early
 
 # OWN CHECKS OF RELEASE 1.2
 power-scan-sim: $(PWR)/layout/final.v $(PWR)/layout/cts_scan_chains.tsv

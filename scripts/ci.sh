@@ -1,54 +1,131 @@
 #!/bin/bash
-# Runs each CI step, goes on after a failure, and ends with the count.
+# Runs the CI steps in groups side by side, goes on after a failure, and ends
+# with the count.
 set -uo pipefail
+start=$SECONDS
+
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+
+names=()
+groups=()
+commands=()
+
+# Arguments: step name, group, command.
+step() {
+  names+=("$1")
+  groups+=("$2")
+  commands+=("$3")
+}
+
+# CORES
+# The host has 15 cores, shared out between the four groups below. The
+# router and the simulator keep their own four threads. The layout group
+# gets six, because its activity compile and the early sign-off's six timing
+# runs lie on the longest path.
+layout_cores=${CI_LAYOUT_CORES:-6}
+signoff_cores=${CI_SIGNOFF_CORES:-3}
+
+# RELEASE 1.0
+# Frozen: its own tree's bench, coverage, mutants and faults.
+signoff_checks=${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants,faults}
+step signoff release-1.0 "signoff run signoff/meq.toml -j $signoff_cores --only $signoff_checks --out build/signoff-ci"
+step xprop release-1.0 "make xprop"
+
+# RELEASE 1.1
+# The patched sources, their bench with the checks inside the design, their
+# bench in sign-off and the four-state check.
+eco_checks=${ECO_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
+step eco-sources release-1.1 "make build/eco/src/patched"
+step eco-bench release-1.1 "make eco-sim"
+step eco-signoff release-1.1 "signoff run signoff/meq_eco.toml -j $signoff_cores --only $eco_checks --out build/signoff-ci-eco"
+step eco-xprop release-1.1 "make eco-xprop"
+
+# RELEASE 1.2 BENCH
+# Its bench with the checks inside the design, its bench, coverage, mutants
+# and faults in sign-off, the four-state check and the failing cases of the
+# own checks.
+power_checks=${POWER_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants,faults}
+step power-bench release-1.2 "make power-sim"
+step power-signoff release-1.2 "signoff run signoff/meq_power.toml -j $signoff_cores --only $power_checks --out build/signoff-ci-power"
+step power-xprop release-1.2 "make power-xprop"
+step check-cases release-1.2 "make check-cases"
+
+# RELEASE 1.2 LAYOUT
+# Synthesis, the window's activity and the flow through placement, with the
+# stage-log, floorplan and equivalence checks and the early sign-off.
+step power-place layout "make -j2 power-place ACTIVITY_THREADS=$layout_cores"
+step power-flow-logs layout "make power-flow-logs"
+step power-floorplan layout "make power-floorplan-placed"
+step power-equivalence layout "make power-equiv"
+step power-early layout "make power-early EARLY_CORES=$layout_cores"
+
+# Arguments: command, log.
+run_command() {
+  (eval "$1") >> "$2" 2>&1
+}
+
+# Arguments: step index. Keeps the step's output in its own log and writes
+# its result, wall and CPU seconds beside it.
+run_step() {
+  local name=${names[$1]}
+  local command=${commands[$1]}
+  local begin=$SECONDS
+  local result=FAILED
+  local TIMEFORMAT='%U %S'
+  echo "=== $name: $command" > "$logs/$name.log"
+  if { time run_command "$command" "$logs/$name.log"; } 2> "$logs/$name.cpu"; then
+    result=passed
+  fi
+  local cpu
+  cpu=$(awk '{printf "%d", $1 + $2}' "$logs/$name.cpu")
+  echo "$result $((SECONDS - begin)) $cpu" > "$logs/$name.result"
+  echo "=== $name $result in $((SECONDS - begin)) s (CPU $cpu s) at $((SECONDS - start)) s"
+}
+
+# Arguments: group. Runs its steps in order.
+run_group() {
+  local index
+  for index in "${!names[@]}"; do
+    if [ "${groups[$index]}" = "$1" ]; then
+      run_step "$index"
+    fi
+  done
+}
+
+for group in layout release-1.0 release-1.1 release-1.2; do
+  run_group "$group" &
+done
+wait
+
+# REPORT
+# Every log in the order of the steps. A step without a result did not end,
+# and counts as failed.
 passed=0
 failed=0
 failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
+summary=()
+for name in "${names[@]}"; do
+  cat "$logs/$name.log" 2>/dev/null
+  result=
+  seconds=
+  cpu=
+  [ -f "$logs/$name.result" ] && read -r result seconds cpu < "$logs/$name.result"
+  if [ "$result" = passed ]; then
     passed=$((passed + 1))
-    echo "=== $name passed in $((SECONDS - start)) s"
+    echo "=== $name passed in $seconds s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "=== $name FAILED in $((SECONDS - start)) s"
+    echo "=== $name FAILED${seconds:+ in $seconds s}"
   fi
-}
+  summary+=("$(printf '%-18s %-7s %6s s %7s s CPU' "$name" "${result:-none}" "${seconds:--}" "${cpu:--}")")
+done
 
-signoff_checks=${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants,faults}
-
-# Release 1.0, frozen: its own tree's bench, coverage, mutants and faults.
-step signoff signoff run signoff/meq.toml --only "$signoff_checks" --out build/signoff-ci
-step xprop make xprop
-
-# Release 1.1: the patched sources, their bench with the checks inside the
-# design, their bench in sign-off and the four-state check.
-eco_checks=${ECO_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
-step eco-sources make build/eco/src/patched
-step eco-bench make eco-sim
-step eco-signoff signoff run signoff/meq_eco.toml --only "$eco_checks" --out build/signoff-ci-eco
-step eco-xprop make eco-xprop
-
-# Release 1.2, the newest: its bench with the checks inside the design, its
-# bench, coverage, mutants and faults in sign-off, the flow through
-# placement with the stage-log, floorplan and equivalence checks, the early
-# sign-off and the four-state check.
-power_checks=${POWER_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants,faults}
-step power-bench make -j2 power-sim
-step power-signoff signoff run signoff/meq_power.toml --only "$power_checks" --out build/signoff-ci-power
-step power-place make -j2 power-place
-step power-flow-logs make power-flow-logs
-step power-floorplan make power-floorplan-placed
-step power-equivalence make power-equiv
-step power-early make power-early
-step power-xprop make power-xprop
-step check-cases make check-cases
-
+echo
+printf '%s\n' "${summary[@]}"
+echo "wall time $((SECONDS - start)) s"
 if [ $failed -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
