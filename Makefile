@@ -4,6 +4,9 @@ SHELL := /bin/bash
 
 include tools/meq.mk
 
+# The flow, synthesis and checks read the platform from the environment.
+export FLOW_HOME
+
 # Release 1.0's RTL and bench stand as a tree of their own. rtl/ and tb/
 # carry the newest function: release 1.1's with release 1.2's changes, and
 # the bench of release 1.1.
@@ -445,6 +448,7 @@ $(PWR)/synth/meq.v: $(STAMPS)/power_synth.sum
 # the placement stage reads to report power, and the stage after detailed
 # routing to give spare setup slack back as power.
 PWR_ACTIVITY := $(PWR)/activity/window.saif
+ACTIVITY_THREADS ?= 8
 
 $(STAMPS)/power_activity.sum: $(PWR)/synth/meq.v FORCE
 	@$(call stamp,$(PWR)/synth/meq.v scripts/window_activity.py scripts/cell_models.py signoff/window.toml \
@@ -454,7 +458,7 @@ $(PWR_ACTIVITY): $(STAMPS)/power_activity.sum
 	rm -rf $(PWR)/activity
 	python3 scripts/window_activity.py --netlist $(PWR)/synth/meq.v $(addprefix --liberty ,$(CELL_LIBS)) \
 	  $(addprefix --model ,$(wildcard tb/models/fakeram*.sv)) --bench tb/meq_model_pkg.sv --bench tb/meq_tb.sv \
-	  --work $(PWR)/activity --threads 4
+	  --work $(PWR)/activity --threads $(ACTIVITY_THREADS)
 
 power-activity: $(PWR_ACTIVITY)
 
@@ -668,8 +672,12 @@ $(PWR)/layout/%.v: $(PWR)/layout/%.odb scripts/write_netlist.tcl
 
 power-equiv: $(PWR)/equiv/equivalent
 
+# The early sign-off takes every core of the host unless EARLY_CORES bounds it.
+EARLY_CORES ?=
+
 power-early: $(PWR)/layout/repair.def
-	signoff run signoff/meq_power.toml --early $(PWR)/layout/repair.def --out $(PWR)/signoff-early
+	signoff run signoff/meq_power.toml --early $(PWR)/layout/repair.def $(if $(EARLY_CORES),-j $(EARLY_CORES)) \
+	  --out $(PWR)/signoff-early
 
 # OWN CHECKS OF RELEASE 1.2
 power-scan-sim: $(PWR)/layout/final.v $(PWR)/layout/cts_scan_chains.tsv
