@@ -31,17 +31,17 @@ meq_eco,timed_endpoints,36532
 meq_eco,wire_length_um,516010
 meq_power,bench_bin_cycles,4
 meq_power,bench_latency_cycles,1076
-meq_power,cell_area_um2,8130.07
+meq_power,cell_area_um2,8132.18
 meq_power,core_area_um2,28975.9
 meq_power,die_area_um2,30554.3
 meq_power,excepted_endpoints,866
 meq_power,exceptions,4
-meq_power,hold_slack_ns,0.007309
-meq_power,logic_power_mw,27.5472
+meq_power,hold_slack_ns,0.007308
+meq_power,logic_power_mw,27.5585
 meq_power,max_delays_ns,0.941
 meq_power,period_ns,0.941
-meq_power,power_mw,79.6904
-meq_power,setup_slack_ns,-0.010145
+meq_power,power_mw,79.7015
+meq_power,setup_slack_ns,0.009687
 meq_power,synth_cells,48169
 meq_power,timed_endpoints,36596
-meq_power,wire_length_um,524548
+meq_power,wire_length_um,524550
