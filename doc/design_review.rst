@@ -383,11 +383,21 @@ found five faults in the plan, all serious.
        since the router read hold more hopefully than sign-off on release
        1.0 and more cautiously on release 1.1.
      - serious
-     - No correction. The last hold padding and setup check run after
-       detailed routing on sign-off's own extraction, padding to 7 ps, and
-       the views are made on sign-off's extraction of the final layout.
-     - The hold goal of at least 6 ps in ``signoff/meq_power.toml``;
-       ``make power-check-views`` within 1 ps of sign-off
+     - No correction. The last hold padding and setup repair run after
+       detailed routing on sign-off's own extraction, padding to 7 ps.
+       Sign-off then extracts the routed result again, and the flow
+       repairs and checks it until no end is within 2 ps of setup or
+       6.5 ps of hold, or stops with the ends named. The views are made on
+       sign-off's extraction of the final layout, one mode and corner a
+       session, each counting its port budgets from the register that
+       sign-off picks at that corner, and are read back one corner a
+       session. In runs/12 a single SS view per mode, read back with both
+       corners, missed by up to 3.3 ps on port paths (runs/13).
+     - The hold goal of at least 6 ps in ``signoff/meq_power.toml``; the
+       settle check of the hold stage and of the final layout;
+       ``make power-check-views`` within 1 ps of sign-off, seen to fail on
+       ``tests/cases/check_views/corners_apart``; within 0.3 ps in
+       runs/13
    * - P5
      - Operand isolation ahead of the rotator would sit on the worst setup
        path, and the multipliers have no idle cycles at L = 4.

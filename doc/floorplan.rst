@@ -323,6 +323,17 @@ against the budgets of 47 and 125 ps. In runs/04, with the macros joined
 after the tree, the spread was 52.1 ps. Sign-off holds the port registers
 to the same 5% of the period, and read 14.4 ps for them.
 
+Release 1.2's new layout came out of the same tree with one bin-buffer SRAM
+(``u_bin_buffer.g_bank[1].g_macro[0]``) 28 ps ahead of the mean of ``clk``
+on routed wires, while the tree builder's estimate had it 3.7 ps ahead.
+That pin alone took the spread to 47.3 ps (runs/12). Release 1.2's hold
+stage, which times the routed layout on sign-off's extraction, therefore
+puts a clock buffer at the clock pin of any SRAM that leads the mean of its
+clock by more than 15 ps. Of the sizes BUFx2 to BUFx16f it keeps the one
+that brings the pin nearest to 7.5 ps ahead, because a later SRAM clock
+needs more hold padding at the SRAM's inputs. BUFx12 put that pin 5.3 ps
+ahead, and the spread is now 207.5 to 243.4 ps (35.9 ps, runs/13).
+
 Timing after the tree
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -346,6 +357,21 @@ view in both corners. Setup is repaired at the slow corner and hold at both.
   later stage repairs hold again on better parasitics, and 5 ps at the ECO,
   where the router's extraction meets sign-off's. Every hold repair logs the
   ends under its margin by scene and pin kind.
+* Release 1.2's power recovery after routing leaves the repeaters on the
+  scan inputs at their sizes. Each scan input drives a wire of 170 to
+  310 um to the first flop of its chain, a host register in the north, and
+  the functional mode gives that crossing about 190 ps after the input
+  delay and the reference register's latency. Taken down to INVx2 on the
+  router's extraction, those repeaters missed setup by 10.1 ps at sign-off
+  (runs/12, runs/13).
+* Release 1.2's last repair runs on sign-off's own extraction. After the
+  hold stage's cells are routed, sign-off extracts the stage again and
+  ``flow/settle.tcl`` times every scene on it. Ends under 2 ps of setup or
+  6.5 ps of hold are repaired in place and routed, for at most three
+  rounds, and the flow stops with the ends named if the last round still
+  finds any. The final layout's extraction is checked the same way. The
+  2 ps and 0.5 ps above sign-off's limits cover the router's timer against
+  sign-off's on the same parasitics, which differed by up to 0.6 ps.
 
 Routing
 -------

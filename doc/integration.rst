@@ -563,14 +563,18 @@ Scan
 
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` high. The 16
 chains run from ``scan_in[i]`` to ``scan_out[i]``, 538 or 539 flip-flops
-each in release 1.0 and 539 or 540 in release 1.1, with one lockup latch
+each in release 1.0 and 539 or 540 in releases 1.1 and 1.2, with one lockup latch
 where a chain passes from the ``hclk`` flops to the ``clk`` flops. ASAP7's
 scan flip-flop has only an inverted output, so the value at ``scan_out[i]``
 is inverted once for each flip-flop that it has passed. The latch does not
 invert. ``build/layout/cts_scan_chains.tsv`` lists every chain in order
-(``build/eco/layout/scan_chains.tsv`` for release 1.1), and ``make
-scan-sim`` (``make eco-scan-sim``) shifts a pattern through each chain of
-the final netlist.
+(``build/eco/layout/scan_chains.tsv`` for release 1.1,
+``build/power/layout/cts_scan_chains.tsv`` for release 1.2), and ``make
+scan-sim`` (``make eco-scan-sim``, ``make power-scan-sim``) shifts a
+pattern through each chain of the final netlist. Release 1.2 keeps release
+1.0's way of stitching: each chain starts with its share of the ``hclk``
+flops, so its first flop is a host register in the north, 170 to 300 um
+from its scan input on the south edge.
 
 Both modes hold ``scan_en`` constant, so no timing check covers its tree of
 203 buffers to 8,678 enable pins, the SE pins of the 8,616 scan flip-flops
