@@ -503,24 +503,44 @@ $(PWR)/rc/done: $(STAMPS)/power_rc.sum
 
 $(STAMPS)/power_hold.sum: $(PWR)/rc/done FORCE
 	@$(call stamp,$(PWR)/layout/eco.def $(PWR)/rc/parasitics/SS.spef $(PWR)/rc/parasitics/FF.spef \
-	  flow/hold.tcl flow/settle.tcl eco/common.tcl tools/eco_hooks.tcl flow/settings.tcl signoff/meq_power.toml \
+	  flow/hold.tcl flow/settle.tcl flow/settle_check.tcl eco/common.tcl tools/eco_hooks.tcl flow/settings.tcl signoff/meq_power.toml \
 	  $(SDC) $(ROUTER_FILES))
 
 # Once the hold cells are routed, sign-off extracts the stage again and
-# flow/settle.tcl checks it, repairing and routing the ends under its floors.
-# Three rounds at most, and the last must find nothing to repair.
+# flow/settle_check.tcl times each mode and corner on that extraction in a
+# session of its own, as sign-off does (OpenROAD, because the router picks
+# other reference registers for the port budgets). flow/settle.tcl repairs
+# and routes the ends under the floors, for at most three rounds, and the
+# last round must find none. The final layout is checked the same way.
 PWR_SETTLE_ROUNDS := 3
+
+# Arguments: stage, folder of sign-off's extraction. Leaves the ends under
+# the floors in $(PWR)/layout/STAGE_misses.txt.
+define settle_check
+	rm -f $(PWR)/layout/$(1)_misses.txt; \
+	for scene in func_ss func_ff shift_ss shift_ff; do \
+	  MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SETTLE_STAGE=$(1) MEQ_SIGNOFF_RC=$(2)/parasitics \
+	    MEQ_SIGNOFF_LIBERTY=$(2)/liberty MEQ_MODE=$${scene%_*} MEQ_CORNER=$${scene#*_} \
+	    MEQ_MISSES=$(PWR)/layout/$(1)_$$scene.misses \
+	    openroad -no_splash -no_init -threads 4 -exit flow/settle_check.tcl \
+	    > $(PWR)/layout/settle_check_$(1)_$$scene.log 2>&1 || exit 1; \
+	  $(call check_logs,$(PWR)/layout/settle_check_$(1)_$$scene.log) || exit 1; \
+	  cat $(PWR)/layout/$(1)_$$scene.misses >> $(PWR)/layout/$(1)_misses.txt || exit 1; \
+	done
+endef
 
 $(PWR)/layout/hold.odb: $(STAMPS)/power_hold.sum
 	rm -f $(PWR)/layout/settle_*.log
 	$(PWR_ENV) MEQ_SIGNOFF_RC=$(PWR)/rc/parasitics $(call route,flow/hold.tcl,$(PWR)/layout/hold.log)
 	for round in $$(seq $(PWR_SETTLE_ROUNDS)); do \
 	  signoff run signoff/meq_power.toml -D layout=hold --only parasitics --out $(PWR)/hold_rc || exit 1; \
+	  $(call settle_check,hold,$(PWR)/hold_rc); \
+	  if [ ! -s $(PWR)/layout/hold_misses.txt ]; then echo "hold stage settled in round $$round"; exit 0; fi; \
+	  cat $(PWR)/layout/hold_misses.txt; \
+	  [ $$round -lt $(PWR_SETTLE_ROUNDS) ] || { echo "hold stage not settled after $$round rounds"; exit 1; }; \
 	  $(PWR_ENV) MEQ_SIGNOFF_RC=$(PWR)/hold_rc/parasitics MEQ_SETTLE_STAGE=hold \
-	    MEQ_SETTLE_REPAIR=$$([ $$round -lt $(PWR_SETTLE_ROUNDS) ] && echo 1 || echo 0) \
-	    $(call route,flow/settle.tcl,$(PWR)/layout/settle_$$round.log) || exit 1; \
-	  grep -qx settled $(PWR)/layout/hold_settle.txt && exit 0; \
-	done; exit 1
+	    MEQ_MISSES=$(PWR)/layout/hold_misses.txt $(call route,flow/settle.tcl,$(PWR)/layout/settle_$$round.log) || exit 1; \
+	done
 
 $(STAMPS)/power_final.sum: $(PWR)/layout/hold.odb FORCE
 	@$(call stamp,$(PWR)/layout/hold.def flow/final.tcl flow/settings.tcl $(ROUTER_FILES))
@@ -541,10 +561,10 @@ $(STAMPS)/power_final_rc.sum: $(PWR)/layout/final.odb FORCE
 	@$(call stamp,$(PWR)/layout/final.def signoff/meq_power.toml)
 
 # The last setup and hold check of the final layout, on this extraction.
-$(PWR)/final_rc/done: $(STAMPS)/power_final_rc.sum flow/settle.tcl
+$(PWR)/final_rc/done: $(STAMPS)/power_final_rc.sum flow/settle_check.tcl
 	signoff run signoff/meq_power.toml --only parasitics --out $(PWR)/final_rc
-	$(PWR_ENV) MEQ_SIGNOFF_RC=$(PWR)/final_rc/parasitics MEQ_SETTLE_STAGE=final MEQ_SETTLE_REPAIR=0 \
-	  $(call route,flow/settle.tcl,$(PWR)/layout/settle_final.log)
+	$(call settle_check,final,$(PWR)/final_rc)
+	if [ -s $(PWR)/layout/final_misses.txt ]; then cat $(PWR)/layout/final_misses.txt; exit 1; fi
 	touch $@
 
 PWR_RC := $(PWR)/final_rc/parasitics
