@@ -386,15 +386,17 @@ found five faults in the plan, all serious.
      - No correction. The last hold padding and setup repair run after
        detailed routing on sign-off's own extraction, padding to 7 ps.
        Sign-off then extracts the routed result again, and the flow
-       repairs and checks it until no end is within 2 ps of setup or
-       6.5 ps of hold, or stops with the ends named. The views are made on
+       checks it one mode and corner a session, as sign-off times it, and
+       repairs it until no end is within 2 ps of setup or 6.5 ps of hold,
+       or stops with the ends named. The views are made on
        sign-off's extraction of the final layout, one mode and corner a
        session, each counting its port budgets from the register that
        sign-off picks at that corner, and are read back one corner a
        session. In runs/12 a single SS view per mode, read back with both
        corners, missed by up to 3.3 ps on port paths (runs/13).
      - The hold goal of at least 6 ps in ``signoff/meq_power.toml``; the
-       settle check of the hold stage and of the final layout;
+       settle check of the hold stage and of the final layout, seen to
+       stop on the final layout of d2ddd26 (-0.58 ps);
        ``make power-check-views`` within 1 ps of sign-off, seen to fail on
        ``tests/cases/check_views/corners_apart``; within 0.3 ps in
        runs/13

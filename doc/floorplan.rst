@@ -366,12 +366,14 @@ view in both corners. Setup is repaired at the slow corner and hold at both.
   (runs/12, runs/13).
 * Release 1.2's last repair runs on sign-off's own extraction. After the
   hold stage's cells are routed, sign-off extracts the stage again and
-  ``flow/settle.tcl`` times every scene on it. Ends under 2 ps of setup or
-  6.5 ps of hold are repaired in place and routed, for at most three
+  ``flow/settle_check.tcl`` times each mode and corner on it in a session
+  of its own, as sign-off does. Ends under 2 ps of setup or 6.5 ps of hold
+  are repaired in place and routed (``flow/settle.tcl``), for at most three
   rounds, and the flow stops with the ends named if the last round still
   finds any. The final layout's extraction is checked the same way. The
-  2 ps and 0.5 ps above sign-off's limits cover the router's timer against
-  sign-off's on the same parasitics, which differed by up to 0.6 ps.
+  check runs in OpenROAD, because the router's sessions count the port
+  budgets from other reference registers (see the views in
+  :doc:`integration`).
 
 Routing
 -------

@@ -38,7 +38,7 @@ The top takes release 1.0's views, because release 1.0 is the only release
 that is signed off. Releases 1.1 and 1.2 are not, and the top should not
 take their views until one of them is. Their figures are given below so
 that the top can plan for them, release 1.2's from the clean-clone run of
-runs/12.
+runs/13.
 
 Release 1.1 changed three things for the top, and release 1.2 keeps them:
 
@@ -357,9 +357,13 @@ A second session was run to separate the session from the view: B's old SS
 views read back in a session of SS alone gave the same -1.31 and +25.94 ps
 as the two-corner session, so the session layout did not cause B's misses.
 The remaining differences of up to 0.18 ps are the router's timer against
-OpenSTA on the same views. We did not run the new views in a clean build of
-the release, and ``make power-check-views`` was run on copies of the two
-layouts and their sign-off files, not on ``build/power``.
+OpenSTA on the same views.
+
+On the layout of runs/13, with its whole sign-off, the per-corner views
+read back within 0.28 ps (func SS setup +9.41 against +9.69 ps, func SS
+hold +27.46 against +27.42 ps, func FF setup +227.31 against +227.29 ps,
+hold at FF +7.32 against +7.31 ps in both modes, shift SS hold +14.57
+against +14.55 ps).
 
 Release 1.1's read-back gives sign-off's slack to within 0.6 ps in every
 mode and corner. ``make eco-check-views`` compares each figure with sign-off's
@@ -661,11 +665,11 @@ typical corner (runs/10, runs/11).
    * - Window, total
      - 82.172
      - 82.198
-     - 79.690
+     - 79.702
    * - Window, logic
      - 30.165
      - 30.192
-     - 27.547
+     - 27.558
    * - Window, SRAMs
      - 52.006
      - 52.006
@@ -677,7 +681,7 @@ typical corner (runs/10, runs/11).
    * - Whole run, total
      - 56.482
      - 56.489
-     - 56.251
+     - 56.260
 
 Of the SRAMs' 52.0 mW in the window, 31.0 mW is the fakeram views' own
 Liberty power and 21.0 mW the figures that the specification adds (3.0 mW
@@ -702,14 +706,15 @@ at the window's power:
      - 1.103%
      - 1.897%
    * - 1.2
-     - 1.535%
-     - 1.465%
+     - 1.164%
+     - 1.836%
 
 The SRAMs' current sets the drop of releases 1.0 and 1.1, which is the same
-in the window as over the whole run. Release 1.2's drop is higher although
-its power is lower; the cause was not traced in this round. The top's own drop comes on top of the block's and must stay
-within what the block leaves. Release 1.2's figures are from the release
-run of commit 3f13908 (runs/12).
+in the window as over the whole run. Release 1.2's drop was 1.535% in the
+release run of runs/12 and is 1.164% in runs/13, on the same grid and
+nearly the same power; the cause was not traced. The top's own drop comes
+on top of the block's and must stay within what the block leaves. Release
+1.2's figures are from the release run of runs/13.
 
 Open items
 ----------
@@ -722,15 +727,11 @@ Open items
   picoseconds worse than the block alone. Releases 1.1 and 1.2 keep 6 ps,
   but neither is signed off.
 * Release 1.2 is not signed off: its logic power in the window is
-  27.547 mW against the target of 27.17 mW (``signoff/pending``,
-  runs/11), setup misses by 1.4 ps at one scan input, and its clock skew
-  (47.3 ps) and views' read-back missed their own checks (runs/12). The
-  views are now written one corner a session and read back within 0.2 ps
-  on two layouts (Read-back against sign-off), but not yet in a run of the
-  whole release. Release 1.2's
-  derotator product path has less setup slack than release 1.1's +26.1 ps
-  (+18.0 ps in runs/11), set by the new placement and routing before any
-  power change.
+  27.558 mW against the target of 27.17 mW (``signoff/pending``, runs/11,
+  runs/13). Every other check of sign-off and every own check passes in
+  runs/13. Its derotator product path has less setup slack than release
+  1.1's +26.1 ps (+18.0 ps in runs/11), set by the new placement and
+  routing before any power change.
 * Release 1.1 is not signed off: sign-off's equivalence check leaves 72
   registers of lane 0's weight-update products undecided
   (``signoff/pending``). Synthesis of the patched RTL maps those products in
