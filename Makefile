@@ -374,7 +374,7 @@ eco-pictures: $(ECO)/layout/final.png $(ECO)/layout/eco.png
 # PICTURES FOR THE DOCUMENTS
 # Scaled and cut to 32 colours with ImageMagick, so that the committed files
 # stay small. Run by hand after a layout change, and commit the result.
-doc-images: build/layout/final.png $(ECO)/layout/eco.png $(PWR)/layout/final.png
+doc-images: build/layout/final.png $(ECO)/layout/eco.png build/power/layout/final.png
 	convert build/layout/final.png -resize 900x -colors 32 doc/images/layout.png
 	convert $(ECO)/layout/eco.png -resize 50% -colors 32 doc/images/eco.png
 	convert $(PWR)/layout/final.png -resize 900x -colors 32 doc/images/layout_1_2.png
