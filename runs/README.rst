@@ -190,3 +190,23 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 8,147
      - 53,467
 
+   * - :doc:`13-release-1-2-closure`, record run
+     - a12c44d (working tree), rows committed in f7d4940
+     - release 1.2 to GDS in the working tree, whole sign-off: OPEN (power goal listed, 27.558 mW), 29 passed, own checks pass; recorded
+     - +9.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 8,132
+     - 53,297
+   * - :doc:`13-release-1-2-closure`, release run
+     - 4284fe2
+     - fresh clone to GDS, all three releases: 1.0 PASS (30 passed), 1.1 OPEN (equiv listed), 1.2 OPEN (power goal listed, 27.558 mW); records compared and equal; own checks pass
+     - +26.1 (1.0, 1.1), +9.7 (1.2)
+     - 0
+     - +2.4 (1.0), +7.0 (1.1), +7.3 (1.2, FF)
+     - 0
+     - 0
+     - 8,075 (1.0), 8,091 (1.1), 8,132 (1.2)
+     - 52,100 (1.0), 52,282 (1.1), 53,297 (1.2)
