@@ -514,18 +514,19 @@ $(STAMPS)/power_hold.sum: $(PWR)/rc/done FORCE
 # last round must find none. The final layout is checked the same way.
 PWR_SETTLE_ROUNDS := 3
 
-# Arguments: stage, folder of sign-off's extraction. Leaves the ends under
-# the floors in $(PWR)/layout/STAGE_misses.txt.
+# Arguments: stage, folder of sign-off's extraction, layout folder, more
+# settings of the environment. Leaves the ends under the floors in
+# LAYOUT/STAGE_misses.txt.
 define settle_check
-	rm -f $(PWR)/layout/$(1)_misses.txt; \
+	rm -f $(3)/$(1)_misses.txt; \
 	for scene in func_ss func_ff shift_ss shift_ff; do \
-	  MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_SETTLE_STAGE=$(1) MEQ_SIGNOFF_RC=$(2)/parasitics \
+	  $(4) MEQ_LAYOUT_DIR=$(3) MEQ_SETTLE_STAGE=$(1) MEQ_SIGNOFF_RC=$(2)/parasitics \
 	    MEQ_SIGNOFF_LIBERTY=$(2)/liberty MEQ_MODE=$${scene%_*} MEQ_CORNER=$${scene#*_} \
-	    MEQ_MISSES=$(PWR)/layout/$(1)_$$scene.misses \
+	    MEQ_MISSES=$(3)/$(1)_$$scene.misses \
 	    openroad -no_splash -no_init -threads 4 -exit flow/settle_check.tcl \
-	    > $(PWR)/layout/settle_check_$(1)_$$scene.log 2>&1 || exit 1; \
-	  $(call check_logs,$(PWR)/layout/settle_check_$(1)_$$scene.log) || exit 1; \
-	  cat $(PWR)/layout/$(1)_$$scene.misses >> $(PWR)/layout/$(1)_misses.txt || exit 1; \
+	    > $(3)/settle_check_$(1)_$$scene.log 2>&1 || exit 1; \
+	  $(call check_logs,$(3)/settle_check_$(1)_$$scene.log) || exit 1; \
+	  cat $(3)/$(1)_$$scene.misses >> $(3)/$(1)_misses.txt || exit 1; \
 	done
 endef
 
@@ -534,7 +535,7 @@ $(PWR)/layout/hold.odb: $(STAMPS)/power_hold.sum
 	$(PWR_ENV) MEQ_SIGNOFF_RC=$(PWR)/rc/parasitics $(call route,flow/hold.tcl,$(PWR)/layout/hold.log)
 	for round in $$(seq $(PWR_SETTLE_ROUNDS)); do \
 	  signoff run signoff/meq_power.toml -D layout=hold --only parasitics --out $(PWR)/hold_rc || exit 1; \
-	  $(call settle_check,hold,$(PWR)/hold_rc); \
+	  $(call settle_check,hold,$(PWR)/hold_rc,$(PWR)/layout); \
 	  if [ ! -s $(PWR)/layout/hold_misses.txt ]; then echo "hold stage settled in round $$round"; exit 0; fi; \
 	  cat $(PWR)/layout/hold_misses.txt; \
 	  [ $$round -lt $(PWR_SETTLE_ROUNDS) ] || { echo "hold stage not settled after $$round rounds"; exit 1; }; \
@@ -563,7 +564,7 @@ $(STAMPS)/power_final_rc.sum: $(PWR)/layout/final.odb FORCE
 # The last setup and hold check of the final layout, on this extraction.
 $(PWR)/final_rc/done: $(STAMPS)/power_final_rc.sum flow/settle_check.tcl
 	signoff run signoff/meq_power.toml --only parasitics --out $(PWR)/final_rc
-	$(call settle_check,final,$(PWR)/final_rc)
+	$(call settle_check,final,$(PWR)/final_rc,$(PWR)/layout)
 	if [ -s $(PWR)/layout/final_misses.txt ]; then cat $(PWR)/layout/final_misses.txt; exit 1; fi
 	touch $@
 
@@ -733,6 +734,276 @@ power-floorplan-placed: $(PWR)/layout/repair.def
 
 power-own-checks: power-scan-sim power-xprop power-slvt power-clock-tree power-bench-figures power-check-views \
   power-lef-pins power-floorplan
+
+# RELEASE 1.3
+# Release 1.1's function, cycle for cycle, as a speed grade: clk at 0.833 ns
+# (constraints/meq_fast_func.sdc), laid out anew at release 1.0's outline and
+# pins. Its sources are rtl/ with the files of releases/1.3/rtl in place of
+# those of the same name, so that release 1.2's sources stay as they are. The
+# flow is release 1.2's without the power recovery, and its last hold padding
+# and setup check run on sign-off's extraction as release 1.2's do.
+FST := build/fast
+REL13 := releases/1.3
+FST_NEW := $(sort $(wildcard $(REL13)/rtl/*.sv))
+FST_RTL := $(filter-out $(addprefix rtl/,$(notdir $(FST_NEW))),$(RTL)) $(FST_NEW)
+FST_SDC := constraints/meq_fast_func.sdc
+FST_SDCS := $(FST_SDC) constraints/meq_shift.sdc
+FST_ENV = MEQ_LAYOUT_DIR=$(FST)/layout MEQ_NETLIST=$(FST)/synth/meq.v MEQ_PIN_TABLE=$(PWR_PINS) MEQ_SDC=$(FST_SDC) \
+  MEQ_RELEASE=1.3
+
+$(STAMPS)/fast_synth.sum: FORCE
+	@$(call stamp,$(FST_RTL) $(FST_SDC) $(SYNTH_FILES))
+
+$(FST)/synth/meq.v: $(STAMPS)/fast_synth.sum
+	mkdir -p $(FST)/synth
+	$(call synthesize,$(FST)/synth,$(FST_SDC),$(FST_RTL))
+
+fast-synth: $(FST)/synth/meq.v
+
+# Arguments: stage, database before it.
+define fast_stage
+$(STAMPS)/fast_$(1).sum: $(2) FORCE
+	@$$(call stamp,$(2) flow/settings.tcl flow/$(1).tcl $(FST_SDCS) $(ROUTER_FILES))
+
+$(FST)/layout/$(1).odb: $(STAMPS)/fast_$(1).sum
+	mkdir -p $(FST)/layout
+	$(FST_ENV) $$(call route,flow/$(1).tcl,$(FST)/layout/$(1).log)
+endef
+
+$(eval $(call fast_stage,floorplan,$(FST)/synth/meq.v $(PWR_PINS)))
+$(eval $(call fast_stage,scan_swap,$(FST)/layout/floorplan.odb))
+$(eval $(call fast_stage,pdn,$(FST)/layout/scan_swap.odb))
+$(eval $(call fast_stage,slice_plan,$(FST)/layout/pdn.odb))
+$(eval $(call fast_stage,global_place,$(FST)/layout/slice_plan.odb))
+$(eval $(call fast_stage,scan_stitch,$(FST)/layout/global_place.odb))
+$(eval $(call fast_stage,detail_place,$(FST)/layout/scan_stitch.odb))
+$(eval $(call fast_stage,repair,$(FST)/layout/detail_place.odb))
+$(eval $(call fast_stage,cts,$(FST)/layout/repair.odb))
+$(eval $(call fast_stage,global_route,$(FST)/layout/cts.odb))
+$(eval $(call fast_stage,detail_route,$(FST)/layout/global_route.odb))
+$(eval $(call fast_stage,eco,$(FST)/layout/detail_route.odb))
+
+fast-place: $(FST)/layout/repair.odb
+fast-global-route: $(FST)/layout/global_route.odb
+
+$(FST)/layout/repair.def: $(FST)/layout/repair.odb ;
+$(FST)/layout/cts_scan_chains.tsv: $(FST)/layout/cts.odb ;
+$(FST)/layout/eco.def: $(FST)/layout/eco.odb ;
+$(FST)/layout/hold.def: $(FST)/layout/hold.odb ;
+
+# THE GAP
+# Every endpoint's setup slack after the clock tree, with clocks propagated
+# and placement's wire estimate, and at global route on the router's
+# estimate of the routed wires, sorted by unit and kind of path
+# (scripts/gap.py).
+$(FST)/gap/%.tsv: $(FST)/layout/%.odb scripts/report_gap.tcl
+	mkdir -p $(FST)/gap
+	$(FST_ENV) MEQ_STAGE=$* MEQ_REPORT=$@ $(call route,scripts/report_gap.tcl,$(FST)/gap/$*.log)
+
+fast-gap: $(FST)/gap/cts.tsv $(FST)/gap/global_route.tsv scripts/gap.py
+	python3 scripts/gap.py --period 833 $(FST)/gap/cts.tsv $(FST)/gap/global_route.tsv
+
+# Sign-off's extraction of the routed layout, on which the last hold
+# padding and setup check run, as for release 1.2.
+$(STAMPS)/fast_rc.sum: $(FST)/layout/eco.odb FORCE
+	@$(call stamp,$(FST)/layout/eco.def signoff/meq_fast.toml)
+
+$(FST)/rc/done: $(STAMPS)/fast_rc.sum
+	signoff run signoff/meq_fast.toml -D layout=eco --only parasitics --out $(FST)/rc
+	touch $@
+
+$(STAMPS)/fast_hold.sum: $(FST)/rc/done FORCE
+	@$(call stamp,$(FST)/layout/eco.def $(FST)/rc/parasitics/SS.spef $(FST)/rc/parasitics/FF.spef \
+	  flow/hold.tcl flow/settle.tcl flow/settle_check.tcl eco/common.tcl tools/eco_hooks.tcl flow/settings.tcl \
+	  signoff/meq_fast.toml $(FST_SDCS) $(ROUTER_FILES))
+
+FST_CHECK_ENV := MEQ_SDC=$(FST_SDC)
+
+$(FST)/layout/hold.odb: $(STAMPS)/fast_hold.sum
+	rm -f $(FST)/layout/settle_*.log
+	$(FST_ENV) MEQ_SIGNOFF_RC=$(FST)/rc/parasitics $(call route,flow/hold.tcl,$(FST)/layout/hold.log)
+	for round in $$(seq $(PWR_SETTLE_ROUNDS)); do \
+	  signoff run signoff/meq_fast.toml -D layout=hold --only parasitics --out $(FST)/hold_rc || exit 1; \
+	  $(call settle_check,hold,$(FST)/hold_rc,$(FST)/layout,$(FST_CHECK_ENV)); \
+	  if [ ! -s $(FST)/layout/hold_misses.txt ]; then echo "hold stage settled in round $$round"; exit 0; fi; \
+	  cat $(FST)/layout/hold_misses.txt; \
+	  [ $$round -lt $(PWR_SETTLE_ROUNDS) ] || { echo "hold stage not settled after $$round rounds"; exit 1; }; \
+	  $(FST_ENV) MEQ_SIGNOFF_RC=$(FST)/hold_rc/parasitics MEQ_SETTLE_STAGE=hold \
+	    MEQ_MISSES=$(FST)/layout/hold_misses.txt $(call route,flow/settle.tcl,$(FST)/layout/settle_$$round.log) || exit 1; \
+	done
+
+$(STAMPS)/fast_final.sum: $(FST)/layout/hold.odb FORCE
+	@$(call stamp,$(FST)/layout/hold.def flow/final.tcl flow/settings.tcl $(ROUTER_FILES))
+
+$(FST)/layout/final.odb: $(STAMPS)/fast_final.sum
+	$(FST_ENV) MEQ_FINAL_FROM=hold $(call route,flow/final.tcl,$(FST)/layout/final.log)
+
+$(FST)/layout/final.def $(FST)/layout/final.v $(FST)/layout/final.spef $(FST)/layout/clock_tree.rpt: \
+  $(FST)/layout/final.odb ;
+
+fast-route: $(FST)/layout/final.odb
+
+$(FST)/layout/final.gds: $(FST)/layout/final.odb flow/gds.py
+	MEQ_LAYOUT_DIR=$(FST)/layout $(PYTHON_EXE) flow/gds.py
+
+$(STAMPS)/fast_final_rc.sum: $(FST)/layout/final.odb FORCE
+	@$(call stamp,$(FST)/layout/final.def signoff/meq_fast.toml)
+
+# The last setup and hold check of the final layout, on this extraction.
+$(FST)/final_rc/done: $(STAMPS)/fast_final_rc.sum flow/settle_check.tcl
+	signoff run signoff/meq_fast.toml --only parasitics --out $(FST)/final_rc
+	$(call settle_check,final,$(FST)/final_rc,$(FST)/layout,$(FST_CHECK_ENV))
+	if [ -s $(FST)/layout/final_misses.txt ]; then cat $(FST)/layout/final_misses.txt; exit 1; fi
+	touch $@
+
+FST_RC := $(FST)/final_rc/parasitics
+
+$(FST)/layout/meq.spef: $(FST)/final_rc/done
+	cp $(FST_RC)/SS.spef $@
+
+$(FST)/layout/meq_%.lib: $(FST)/layout/final.odb $(FST)/final_rc/done flow/abstract.tcl
+	$(FST_ENV) MEQ_SIGNOFF_RC=$(FST_RC) MEQ_CORNER=$* $(call route,flow/abstract.tcl,$(FST)/layout/abstract_$*.log)
+
+$(FST)/layout/meq.lef: $(FST)/layout/meq_ss.lib
+
+FST_SDC_VIEWS := $(foreach mode,func shift,$(foreach corner,ss ff,$(FST)/layout/meq_$(mode)_$(corner).sdc))
+
+$(FST_SDC_VIEWS): $(FST)/layout/meq_%.sdc: $(FST)/layout/final.def $(FST)/final_rc/done flow/corner_sdc.tcl \
+  flow/settings.tcl $(FST_SDCS)
+	$(FST_ENV) MEQ_SIGNOFF_RC=$(FST_RC) MEQ_SIGNOFF_LIBERTY=$(FST)/final_rc/liberty \
+	  MEQ_MODE=$(word 1,$(subst _, ,$*)) MEQ_CORNER=$(word 2,$(subst _, ,$*)) \
+	  openroad -no_splash -no_init -threads 4 -exit flow/corner_sdc.tcl > $(FST)/layout/corner_sdc_$*.log 2>&1
+	$(call check_logs,$(FST)/layout/corner_sdc_$*.log)
+
+fast-views: $(FST)/layout/final.gds $(FST)/layout/meq.lef $(FST)/layout/meq_ss.lib $(FST)/layout/meq_ff.lib \
+  $(FST)/layout/final.v $(FST)/layout/meq.spef $(FST_SDC_VIEWS)
+
+$(STAMPS)/fast_slack.sum: $(FST)/layout/final.odb FORCE
+	@$(call stamp,$(FST)/layout/final.def signoff/meq_fast.toml signoff/meq_fast.limits.toml $(FST_SDCS))
+
+$(FST)/so-slack/report.json: $(STAMPS)/fast_slack.sum
+	signoff run signoff/meq_fast.toml --only slack --out $(FST)/so-slack
+
+FST_SIGNOFF_REPORT ?= $(FST)/so-slack/report.json
+
+fast-check-views: fast-views $(FST_SIGNOFF_REPORT)
+	rm -f $(FST)/layout/check_views_ss.rpt $(FST)/layout/check_views_ff.rpt
+	for corner in ss ff; do \
+	  $(FST_ENV) MEQ_SPEF_VIEW=meq.spef MEQ_VIEW_CORNER=$$corner \
+	    $(call route,scripts/check_views.tcl,$(FST)/layout/check_views_$$corner.log) || exit 1; \
+	done
+	$(call check_logs,$(FST)/layout/check_views_ss.log $(FST)/layout/check_views_ff.log)
+	python3 scripts/check_views.py --report $(FST)/layout/check_views_ss.rpt --report $(FST)/layout/check_views_ff.rpt \
+	  --signoff $(FST_SIGNOFF_REPORT)
+
+fast-scan-input-report: $(FST)/final_rc/done scripts/report_scan_inputs.tcl
+	$(FST_ENV) MEQ_SIGNOFF_RC=$(FST_RC) MEQ_REPORT=$(FST)/layout/scan_inputs.tsv \
+	  $(call route,scripts/report_scan_inputs.tcl,$(FST)/layout/scan_inputs.log)
+	cat $(FST)/layout/scan_inputs.tsv
+
+$(FST)/layout/final.png: $(FST)/layout/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen MEQ_LAYOUT_DIR=$(FST)/layout MEQ_STAGE=final openroad -exit -no_init flow/picture.tcl > $(FST)/layout/picture.log 2>&1
+
+$(FST)/layout/global_route_congestion.png: $(FST)/layout/global_route.odb flow/congestion.tcl
+	QT_QPA_PLATFORM=offscreen MEQ_LAYOUT_DIR=$(FST)/layout openroad -exit -no_init flow/congestion.tcl > $(FST)/layout/congestion.log 2>&1
+
+fast-pictures: $(FST)/layout/final.png $(FST)/layout/global_route_congestion.png
+
+fast-flow-logs: $(FST)/layout/repair.odb
+	$(call check_logs,$(STAGES:%=$(FST)/layout/%.log))
+
+fast-route-logs: $(FST)/layout/final.odb
+	$(call check_logs,$(addprefix $(FST)/layout/,$(STAGES:%=%.log) $(ROUTE_STAGES:%=%.log) hold.log) \
+	  $(wildcard $(FST)/layout/settle_*.log))
+
+# The locked bench of release 1.1 at clk 0.833 ns, with the checks inside
+# the design that the make runs add. The file list is release 1.2's with
+# release 1.3's sources in place of those of the same name.
+FST_PERIOD := +period_ns=0.833
+
+$(STAMPS)/fast_bench.sum: FORCE
+	@$(call stamp,$(FST_RTL) $(PWR_BENCH_FILES))
+
+$(FST)/meq_tb.f: $(STAMPS)/fast_bench.sum
+	mkdir -p $(FST)
+	python3 scripts/file_list.py $(PWR_BENCH) $(FST_NEW) > $@
+
+$(FST)/sim/%.passed: $(FST)/meq_tb.f
+	mkdir -p $(FST)/sim
+	$(call simulate,$(FST)/meq_tb.f,meq_tb,$* $(FST_PERIOD),$(FST)/sim/$*.log) || { grep -m 5 ERROR $(FST)/sim/$*.log; exit 1; }
+	grep -q "BENCH PASS" $(FST)/sim/$*.log || { grep -m 5 ERROR $(FST)/sim/$*.log; exit 1; }
+	touch $@
+
+$(FST)/verilator/meq_tb: $(FST)/meq_tb.f
+	mkdir -p $(FST)/verilator
+	$(call verilate,$(FST)/meq_tb.f,meq_tb,$(FST)/verilator)
+
+$(FST)/verilator/%.passed: $(FST)/verilator/meq_tb
+	$(FST)/verilator/meq_tb +test=$* $(FST_PERIOD) > $(FST)/verilator/$*.log 2>&1 || { grep -m 5 ERROR $(FST)/verilator/$*.log; exit 1; }
+	grep -q "BENCH PASS" $(FST)/verilator/$*.log || { grep -m 5 ERROR $(FST)/verilator/$*.log; exit 1; }
+	touch $@
+
+fast-sim: $(PWR_TESTS:%=$(FST)/sim/%.passed) $(PWR_TESTS:%=$(FST)/verilator/%.passed)
+
+# The power window at 0.833 ns, kept in signoff/window_fast.toml.
+$(FST)/window/meq_tb: $(FST)/meq_tb.f scripts/power_window.sv
+	mkdir -p $(FST)/window
+	grep -v '_check.sv$$' $(FST)/meq_tb.f > $(FST)/window/files.f
+	echo scripts/power_window.sv >> $(FST)/window/files.f
+	$(call verilate,$(FST)/window/files.f,meq_tb,$(FST)/window)
+
+fast-window: $(FST)/window/meq_tb
+	$(FST)/window/meq_tb +test=workload $(FST_PERIOD) > $(FST)/window/workload.log 2>&1
+	grep -q "BENCH PASS" $(FST)/window/workload.log
+	grep "^WINDOW" $(FST)/window/workload.log
+
+# EQUIVALENCE OF RELEASE 1.3
+$(STAMPS)/fast_equiv.sum: $(FST)/layout/repair.v $(FST)/synth/meq.v FORCE
+	@$(call stamp,$(FST)/layout/repair.v $(FST_RTL) $(EQUIV_FILES))
+
+$(FST)/equiv/equivalent: $(STAMPS)/fast_equiv.sum
+	$(call prove_equivalence,$(FST)/layout/repair.v,$(FST)/equiv,$(FST_RTL),$(FST)/synth)
+	touch $@
+
+$(FST)/layout/%.v: $(FST)/layout/%.odb scripts/write_netlist.tcl
+	MEQ_LAYOUT_DIR=$(FST)/layout MEQ_STAGE=$* $(call route,scripts/write_netlist.tcl,$(FST)/layout/$*.netlist.log)
+
+fast-equiv: $(FST)/equiv/equivalent
+
+fast-early: $(FST)/layout/repair.def
+	signoff run signoff/meq_fast.toml --early $(FST)/layout/repair.def $(if $(EARLY_CORES),-j $(EARLY_CORES)) \
+	  --out $(FST)/signoff-early
+
+# OWN CHECKS OF RELEASE 1.3
+fast-scan-sim: $(FST)/layout/final.v $(FST)/layout/cts_scan_chains.tsv
+	python3 scripts/scan_shift_sim.py --netlist $(FST)/layout/final.v --chains $(FST)/layout/cts_scan_chains.tsv \
+	  $(addprefix --model ,$(wildcard tb/models/fakeram*.sv)) $(addprefix --liberty ,$(CELL_LIBS)) \
+	  --work $(FST)/checks/scan -- $(call simulator_command,$(FST)/checks/scan/files.f,meq_scan_tb)
+
+fast-xprop:
+	python3 scripts/xprop_sim.py --design design_fast.json --models 'tb/models/*.sv' --work $(FST)/checks/xprop -- \
+	  $(call simulator_command,$(FST)/checks/xprop/files.f,meq_xprop_tb)
+
+fast-slvt: $(FST)/layout/final.def
+	python3 scripts/check_slvt.py $< --macro fakeram7_256x32 --macro fakeram_256x128
+
+fast-clock-tree: $(FST)/layout/clock_tree.rpt
+	python3 scripts/check_clock_tree.py --clk-period 833 $<
+
+fast-bench-figures: $(FST)/sim/workload.passed
+	python3 scripts/check_bench_figures.py $(FST)/sim/workload.log
+
+fast-lef-pins: build/layout/meq.lef $(FST)/layout/meq.lef
+	python3 scripts/compare_lef_pins.py build/layout/meq.lef $(FST)/layout/meq.lef
+
+fast-floorplan: $(FST)/layout/final.def
+	python3 scripts/check_floorplan.py --def $(FST)/layout/final.def --sites $(FST)/layout/slice_sites.tsv
+
+fast-floorplan-placed: $(FST)/layout/repair.def
+	python3 scripts/check_floorplan.py --def $(FST)/layout/repair.def --sites $(FST)/layout/slice_sites.tsv
+
+fast-own-checks: fast-scan-sim fast-xprop fast-slvt fast-clock-tree fast-bench-figures fast-check-views \
+  fast-lef-pins fast-floorplan
 
 # WHOLE SIGN-OFF
 # Every level from a clean checkout to GDS, then the sign-off command and the

@@ -5,8 +5,9 @@ import re
 import sys
 
 # LIMITS IN PS
-# Skew is held to 5% of each period, which doc/floorplan.rst derives from
-# the port budgets. The insertion limit bounds what the 5% derates cost a
+# Skew is held to 5% of each period (doc/floorplan.rst gives the reason for
+# each release). --clk-period sets clk's period for a speed grade, and its
+# skew limit with it. The insertion limit bounds what the 5% derates cost a
 # path whose clock branches part near the root: 10% of 300 ps is 30 ps,
 # about the setup uncertainty.
 LIMITS = {
@@ -70,7 +71,16 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description="Clock skew and insertion delay against the block's limits.")
     parser.add_argument("report", help="clock latency report of the built tree, without derates, times in ps")
+    parser.add_argument("--clk-period", type=float,
+                        help="clk's period in ps for a speed grade; its skew limit is 5%% of it")
     args = parser.parse_args()
+    if args.clk_period is not None:
+        if args.clk_period <= 0:
+            print(f"clock tree: bad period {args.clk_period}")
+            print("CLOCK TREE CHECK FAIL")
+            return 1
+        LIMITS["clk"]["period"] = args.clk_period
+        LIMITS["clk"]["skew"] = round(0.05 * args.clk_period, 1)
 
     try:
         clocks = read_report(args.report)
@@ -98,7 +108,7 @@ def main():
             bad.append("skew")
         note = f"  MISS {' and '.join(bad)}" if bad else ""
         print(f"{name:5s}  {low:13.1f}  {high:13.1f}  {limit['insertion']:5.0f}  "
-              f"{skew:4.1f}  {limit['skew']:5.0f}{note}")
+              f"{skew:4.1f}  {limit['skew']:5.1f}{note}")
         if bad and "max_sink" in figures:
             print(f"       latest sink {figures['max_sink'][1]}")
         if bad and "min_sink" in figures:
