@@ -192,6 +192,7 @@ sim-verilator: $(TESTS:%=build/verilator/%.passed)
 lint:
 	$(call lint,$(RTL10))
 	$(call lint,$(RTL))
+	$(call lint,$(FST_RTL))
 
 # FLOW CHECKS
 # The stage logs must show no constraint that matches nothing, no
