@@ -247,10 +247,8 @@ module meq_lane #(
   logic signed [11:0] combiner_weight_q;
   logic signed [12:0] combiner_sample_i;
   logic signed [12:0] combiner_sample_q;
-  logic signed [24:0] combiner_ii;
-  logic signed [24:0] combiner_qq;
-  logic signed [24:0] combiner_iq;
-  logic signed [24:0] combiner_qi;
+  logic signed [25:0] combiner_term_i;        // W_I x'_I - W_Q x'_Q
+  logic signed [25:0] combiner_term_q;        // W_I x'_Q + W_Q x'_I
   logic signed [26:0] partial_i;
   logic signed [26:0] partial_q;
 
@@ -266,15 +264,16 @@ module meq_lane #(
   assign combiner_sample_i = sample_history[0][12:0];
   assign combiner_sample_q = sample_history[0][25:13];
 
-  assign partial_i = $signed(sum_in[26:0]) + 27'(combiner_ii) - 27'(combiner_qq);
-  assign partial_q = $signed(sum_in[53:27]) + 27'(combiner_iq) + 27'(combiner_qi);
+  // Each pair of products is summed in the product stage, so that the
+  // partial-sum stage, which also carries the wire from the lane before,
+  // adds only two words.
+  assign partial_i = $signed(sum_in[26:0]) + 27'(combiner_term_i);
+  assign partial_q = $signed(sum_in[53:27]) + 27'(combiner_term_q);
 
   always_ff @(posedge combiner_clk) begin
-    combiner_ii <= combiner_weight_i * combiner_sample_i;
-    combiner_qq <= combiner_weight_q * combiner_sample_q;
-    combiner_iq <= combiner_weight_i * combiner_sample_q;
-    combiner_qi <= combiner_weight_q * combiner_sample_i;
-    sum_out     <= {partial_q, partial_i};
+    combiner_term_i <= combiner_weight_i * combiner_sample_i - combiner_weight_q * combiner_sample_q;
+    combiner_term_q <= combiner_weight_i * combiner_sample_q + combiner_weight_q * combiner_sample_i;
+    sum_out         <= {partial_q, partial_i};
   end
 
   // STORED COLUMN
@@ -357,39 +356,37 @@ module meq_lane #(
 
   // products
   logic [1:0]         product_stream;
-  logic signed [21:0] projection_ii;
-  logic signed [21:0] projection_qq;
-  logic signed [21:0] projection_iq;
-  logic signed [21:0] projection_qi;
+  logic signed [22:0] projection_term_i;      // W_I e_I + W_Q e_Q
+  logic signed [22:0] projection_term_q;      // W_I e_Q - W_Q e_I
   logic signed [22:0] update_ii;
   logic signed [22:0] update_qq;
   logic signed [22:0] update_qi;
   logic signed [22:0] update_iq;
 
   always_ff @(posedge adapt_clk) begin
-    product_stream <= error_stream;
-    projection_ii  <= stored_weight_i * error_i;
-    projection_qq  <= stored_weight_q * error_q;
-    projection_iq  <= stored_weight_i * error_q;
-    projection_qi  <= stored_weight_q * error_i;
-    update_ii      <= error_i * update_sample_i;
-    update_qq      <= error_q * update_sample_q;
-    update_qi      <= error_q * update_sample_i;
-    update_iq      <= error_i * update_sample_q;
+    product_stream    <= error_stream;
+    projection_term_i <= stored_weight_i * error_i + stored_weight_q * error_q;
+    projection_term_q <= stored_weight_i * error_q - stored_weight_q * error_i;
+    update_ii         <= error_i * update_sample_i;
+    update_qq         <= error_q * update_sample_q;
+    update_qi         <= error_q * update_sample_i;
+    update_iq         <= error_i * update_sample_q;
   end
 
   // back-projection sum
+  // Stream 0 starts the sum by a choice after the add, so that the wide
+  // select stays beside the adder.
   logic signed [24:0] projection_i;           // p_l, complete in the cycle after stream 3
   logic signed [24:0] projection_q;
-  logic signed [24:0] projection_base_i;
-  logic signed [24:0] projection_base_q;
-
-  assign projection_base_i = (product_stream == 2'd0) ? 25'sd0 : projection_i;
-  assign projection_base_q = (product_stream == 2'd0) ? 25'sd0 : projection_q;
 
   always_ff @(posedge adapt_clk) begin
-    projection_i <= projection_base_i + 25'(projection_ii) + 25'(projection_qq);
-    projection_q <= projection_base_q + 25'(projection_iq) - 25'(projection_qi);
+    if (product_stream == 2'd0) begin
+      projection_i <= 25'(projection_term_i);
+      projection_q <= 25'(projection_term_q);
+    end else begin
+      projection_i <= projection_i + 25'(projection_term_i);
+      projection_q <= projection_q + 25'(projection_term_q);
+    end
   end
 
   // e conj(x')
@@ -416,8 +413,18 @@ module meq_lane #(
   logic signed [23:0] rounded_i;
   logic signed [23:0] rounded_q;
 
-  assign round_shift = (mu_shift > 5'd25) ? 5'd25 : mu_shift;
-  assign round_bias  = 26'((((27'd1 << round_shift) - 27'd1) >> 1));
+  // mu_shift comes from the configuration register across the die, so the
+  // limited shift and its bias are registered in the lane. The configuration
+  // changes only while the datapath is idle, and the control clock runs from
+  // a slot's first cycle, well before its first rounding.
+  logic [4:0] shift_limited;
+
+  assign shift_limited = (mu_shift > 5'd25) ? 5'd25 : mu_shift;
+
+  always_ff @(posedge control_clk) begin
+    round_shift <= shift_limited;
+    round_bias  <= 26'((((27'd1 << shift_limited) - 27'd1) >> 1));
+  end
 
   assign round_sum_i = 26'(total_i) + round_bias + 26'(round_shift != 5'd0 && !total_i[23]);
   assign round_sum_q = 26'(total_q) + round_bias + 26'(round_shift != 5'd0 && !total_q[23]);
@@ -501,8 +508,7 @@ module meq_lane #(
   logic signed [25:0] detect_high_qi;         // x'_Q p_I, upper part
   logic signed [24:0] detect_low_iq;
   logic signed [24:0] detect_low_qi;
-  logic signed [25:0] detect_high;            // modulo 2^26, enough for a 38-bit term
-  logic signed [25:0] detect_low;
+  logic signed [37:0] detect_sum;
   logic signed [37:0] detector_term;
 
   assign detect_sample_i   = sample_history[3][12:0];
@@ -515,9 +521,9 @@ module meq_lane #(
   // p_l is complete in one cycle of each slot but changes in every cycle of
   // a read-out, and each stage's result is read only in the cycle after the
   // one in which it is loaded from a complete p_l. Each stage therefore has
-  // a gate that opens only in that cycle: the products at t0 + l + 19, their
-  // differences at t0 + l + 20 and the term at t0 + l + 21. Each gate is
-  // forced open in reset and opened by scan_en in test.
+  // a gate that opens only in that cycle: the products at t0 + l + 19, the
+  // term at t0 + l + 20 and its copy for the block sum at t0 + l + 21. Each
+  // gate is forced open in reset and opened by scan_en in test.
   logic [2:0] detect_stage_clk;
 
   for (genvar stage = 0; stage < 3; stage++) begin : g_detect
@@ -536,21 +542,24 @@ module meq_lane #(
     detect_low_qi  <= detect_sample_q * projection_low_i;
   end
 
+  // Both differences and the shifted add form one sum in the second stage,
+  // and the third holds it for the block sum. Split into two narrow adds,
+  // the stages were built as ripple chains that lost their margin in layout.
+  // The upper difference is taken modulo 2^26, enough for a 38-bit term.
   always_ff @(posedge detect_stage_clk[1]) begin
-    detect_high <= detect_high_iq - detect_high_qi;
-    detect_low  <= detect_low_iq - detect_low_qi;
+    detect_sum <= $signed({26'(detect_high_iq - detect_high_qi), 12'd0}) + 38'(detect_low_iq - detect_low_qi);
   end
 
   always_ff @(posedge detect_stage_clk[2]) begin
-    detector_term <= $signed({detect_high, 12'd0}) + 38'(detect_low);
+    detector_term <= detect_sum;
   end
 
   // block sum
-  logic signed [47:0] detector_base;
-  logic signed [47:0] detector_add;
+  // The first and present flags choose after the add, so that their wide
+  // selects stay beside the adder.
+  logic signed [47:0] detector_total;
 
-  assign detector_base = accumulate_flags[1] ? 48'sd0 : $signed(detector_sum);
-  assign detector_add  = accumulate_flags[2] ? 48'(detector_term) : 48'sd0;
+  assign detector_total = $signed(detector_sum) + 48'(detector_term);
 
   // The block sum loads once in each slot, while the detector's clock runs
   // in every cycle of a read-out, so it has a gate of its own that opens only
@@ -567,7 +576,12 @@ module meq_lane #(
 
   always_ff @(posedge sum_clk) begin
     if (slot_delay[ACCUMULATE_CYCLE]) begin
-      detector_sum <= detector_base + detector_add;
+      case (accumulate_flags[2:1])              // present, first
+        2'b11:   detector_sum <= 48'(detector_term);
+        2'b10:   detector_sum <= detector_total;
+        2'b01:   detector_sum <= '0;
+        default: detector_sum <= detector_sum;
+      endcase
     end
   end
 
