@@ -19,19 +19,27 @@ module meq_slicer (
   output logic [31:0] energy
 );
 
+  // rnd(v, 12)
+  function automatic logic [15:0] round_upper(input logic signed [27:0] value);
+    logic signed [27:0] biased;
+    biased      = value + 28'sd2047 + {27'd0, ~value[27]};
+    round_upper = 16'(biased >>> 12);
+  endfunction
+
+  // sat10
+  function automatic logic [9:0] saturate(input logic signed [15:0] rounded);
+    if (rounded > 16'sd511) begin
+      saturate = 10'h1ff;
+    end else if (rounded < -16'sd512) begin
+      saturate = 10'h200;
+    end else begin
+      saturate = rounded[9:0];
+    end
+  endfunction
+
   // rnd(v, 12) followed by sat10
   function automatic logic [9:0] round_saturate(input logic signed [27:0] value);
-    logic signed [27:0] biased;
-    logic signed [15:0] rounded;
-    biased  = value + 28'sd2047 + {27'd0, ~value[27]};
-    rounded = 16'(biased >>> 12);
-    if (rounded > 16'sd511) begin
-      round_saturate = 10'h1ff;
-    end else if (rounded < -16'sd512) begin
-      round_saturate = 10'h200;
-    end else begin
-      round_saturate = rounded[9:0];
-    end
+    round_saturate = saturate(round_upper(value));
   endfunction
 
   // Nearest level in symbol LSB, from sum bits 26 to 19
@@ -123,29 +131,28 @@ module meq_slicer (
   end
 
   // SUM STAGE
-  // The symbol and the difference from the decision are formed as the sum
-  // arrives from the last lane, whose register is close by. The slice stage
-  // then only rounds the difference.
-  logic               sum_clk;
-  logic [1:0]         arrive_constellation;
-  logic [26:0]        arrive_i;
-  logic [26:0]        arrive_q;
-  logic [9:0]         decision_i;
-  logic [9:0]         decision_q;
-  logic [9:0]         sum_symbol_i;
-  logic [9:0]         sum_symbol_q;
-  logic signed [27:0] difference_i;
-  logic signed [27:0] difference_q;
-  logic [1:0]         sum_stream;
-  logic               sum_present;
-  logic               sum_first;
-  logic               sum_last;
+  // The symbol's rounding add and the decision are formed as the sum
+  // arrives from the last lane, so that each stage of the slicer holds one
+  // carry chain: the rounding add here, the symbol's saturation and the
+  // difference in the slice stage, the error's rounding in the error stage.
+  logic        sum_clk;
+  logic [1:0]  arrive_constellation;
+  logic [26:0] arrive_i;
+  logic [26:0] arrive_q;
+  logic [26:0] sum_i;
+  logic [26:0] sum_q;
+  logic [15:0] sum_rounded_i;
+  logic [15:0] sum_rounded_q;
+  logic [9:0]  decision_i;
+  logic [9:0]  decision_q;
+  logic [1:0]  sum_stream;
+  logic        sum_present;
+  logic        sum_first;
+  logic        sum_last;
 
   assign arrive_i             = stream_sum[26:0];
   assign arrive_q             = stream_sum[53:27];
   assign arrive_constellation = qam[2*arrive_stream +: 2];
-  assign decision_i           = decision(arrive_i[26:19], arrive_constellation);
-  assign decision_q           = decision(arrive_q[26:19], arrive_constellation);
 
   meq_clock_gate u_gate_sum (
     .clk         (clk),
@@ -155,10 +162,12 @@ module meq_slicer (
   );
 
   always_ff @(posedge sum_clk) begin
-    sum_symbol_i <= round_saturate({arrive_i[26], arrive_i});
-    sum_symbol_q <= round_saturate({arrive_q[26], arrive_q});
-    difference_i <= {{6{decision_i[9]}}, decision_i, 12'd0} - {arrive_i[26], arrive_i};
-    difference_q <= {{6{decision_q[9]}}, decision_q, 12'd0} - {arrive_q[26], arrive_q};
+    sum_i         <= arrive_i;
+    sum_q         <= arrive_q;
+    sum_rounded_i <= round_upper({arrive_i[26], arrive_i});
+    sum_rounded_q <= round_upper({arrive_q[26], arrive_q});
+    decision_i    <= decision(arrive_i[26:19], arrive_constellation);
+    decision_q    <= decision(arrive_q[26:19], arrive_constellation);
   end
 
   // The slot flags are taken with stream 0 and held for streams 1 to 3.
@@ -178,15 +187,16 @@ module meq_slicer (
     end
   end
 
-  // SLICE STAGE
-  logic        slice_clk;
-  logic [9:0]  symbol_i;
-  logic [9:0]  symbol_q;
-  logic [19:0] error_rounded;
-  logic [1:0]  slice_stream;
-  logic        slice_present;
-  logic        slice_first;
-  logic        slice_last;
+  // SYMBOL AND DIFFERENCE
+  logic               slice_clk;
+  logic [9:0]         symbol_i;
+  logic [9:0]         symbol_q;
+  logic signed [27:0] difference_i;
+  logic signed [27:0] difference_q;
+  logic [1:0]         slice_stream;
+  logic               slice_present;
+  logic               slice_first;
+  logic               slice_last;
 
   meq_clock_gate u_gate_slice (
     .clk         (clk),
@@ -196,9 +206,10 @@ module meq_slicer (
   );
 
   always_ff @(posedge slice_clk) begin
-    symbol_i      <= sum_symbol_i;
-    symbol_q      <= sum_symbol_q;
-    error_rounded <= {round_saturate(difference_q), round_saturate(difference_i)};
+    symbol_i     <= saturate(sum_rounded_i);
+    symbol_q     <= saturate(sum_rounded_q);
+    difference_i <= {{6{decision_i[9]}}, decision_i, 12'd0} - {sum_i[26], sum_i};
+    difference_q <= {{6{decision_q[9]}}, decision_q, 12'd0} - {sum_q[26], sum_q};
   end
 
   always_ff @(posedge slice_clk) begin
@@ -233,7 +244,10 @@ module meq_slicer (
   // to the detectors or to E. Its symbols still leave. The squares read a
   // copy of the error, because err_data drives the long broadcast to the
   // lanes.
+  logic [19:0] error_rounded;
   logic [19:0] error_copy;
+
+  assign error_rounded = {round_saturate(difference_q), round_saturate(difference_i)};
 
   always_ff @(posedge error_clk) begin
     if (stream_mask[slice_stream]) begin
@@ -390,8 +404,14 @@ module meq_slicer (
     .gated_clk   (accumulator_clk)
   );
 
+  // The block start chooses after the add, so that its wide select stays
+  // beside the adder.
   always_ff @(posedge accumulator_clk) begin
-    accumulator <= (pair_start ? 32'd0 : accumulator) + 32'(pair);
+    if (pair_start) begin
+      accumulator <= 32'(pair);
+    end else begin
+      accumulator <= accumulator + 32'(pair);
+    end
   end
 
   // BLOCK ENERGY
