@@ -42,9 +42,15 @@ module meq_loop_filter (
   end
 
   // DETECTOR CAPTURE
+  // The gains and the loop enable come from the configuration register on
+  // the far side of the host region, so they are captured here with the
+  // detector. The configuration changes only while the datapath is idle.
   logic        capture_clk;
   logic [46:0] detector_selected;
   logic [46:0] detector;            // bit 47 always shifts out
+  logic [4:0]  kp_shift;            // ~kp
+  logic [4:0]  ki_shift;            // ~ki
+  logic        loop_on;
 
   always_comb begin
     detector_selected = '0;
@@ -62,6 +68,9 @@ module meq_loop_filter (
 
   always_ff @(posedge capture_clk) begin
     detector <= detector_selected;
+    kp_shift <= ~kp;
+    ki_shift <= ~ki;
+    loop_on  <= loop_en;
   end
 
   // GAIN SHIFTS AND STATE READ
@@ -98,9 +107,9 @@ module meq_loop_filter (
   );
 
   always_ff @(posedge shift_clk) begin
-    integral_step     <= ({detector, 1'b0} << ~ki) & {48{loop_en}};
-    proportional_step <= ({detector, 1'b0} << ~kp) & {48{loop_en}};
-    integral_old      <= integral_selected & {48{loop_en}};
+    integral_step     <= ({detector, 1'b0} << ki_shift) & {48{loop_on}};
+    proportional_step <= ({detector, 1'b0} << kp_shift) & {48{loop_on}};
+    integral_old      <= integral_selected & {48{loop_on}};
     phase_old         <= phase_selected;
   end
 
