@@ -611,6 +611,34 @@ message. Planted in a copy, it fails 5 of the 12 runs in both simulators
 sign-off faults check was not run with it. Release 1.0's faults check keeps
 its five.
 
+Release 1.3 replaces the lane, slicer, derotator and loop filter sources
+with its own in ``releases/1.3/rtl/``, so the three faults that patch the
+lane and the slicer are written again against those files
+(``tests/faults/release_1_3/``), and ``signoff/meq_fast.toml`` names them.
+Each was planted in a copy of release 1.3's sources and run at 0.833 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs tried in Verilator
+     - Runs that fail
+     - Four-state simulator
+   * - ``slicer_tie``
+     - six (``workload``, ``numerics``, ``phase``, ``drop_saturation``,
+       ``mask_streams``, ``framing``)
+     - all but ``mask_streams``
+     - ``numerics`` fails
+   * - ``adapt_gate``
+     - all twelve
+     - ``reset_compute`` (a wrong weight word) and ``reset_both``
+     - ``reset_compute`` fails
+   * - ``column_gate``
+     - the same six as ``slicer_tie``
+     - all six, at edge 39 ("g_field[2].u_field_check: gated clock pulsed
+       at edge 39, expected closed")
+     - ``workload`` fails
+
 The sign-off gate-level check passes every run on the synthesized and the
 final netlist, from three random start states and from all ones.
 

@@ -90,9 +90,10 @@ to = ["u_host.snapshot"]
 reason = "the snapshot stays unchanged until its acknowledge, and the host side loads it only when the synchronized request toggle differs from its acknowledge"
 
 # PLANTED FAULTS
-# Each patch goes to rtl/ and must make some bench run fail.
+# Each patch must make some bench run fail. Those of the files that release
+# 1.3 replaces go to releases/1.3/rtl, the others to rtl/.
 [[fault]]
-patch = "tests/faults/slicer_tie.patch"
+patch = "tests/faults/release_1_3/slicer_tie.patch"
 fails = "bench"
 
 [[fault]]
@@ -104,7 +105,7 @@ patch = "tests/faults/command_pending.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/adapt_gate.patch"
+patch = "tests/faults/release_1_3/adapt_gate.patch"
 fails = "bench"
 
 [[fault]]
@@ -129,6 +130,6 @@ says = "acknowledgement rose on the edge that cleared a toggle"
 # The new gates' rule is judged by the checks inside the design, which only
 # the make runs carry.
 [[fault]]
-patch = "tests/faults/column_gate.patch"
+patch = "tests/faults/release_1_3/column_gate.patch"
 command = "make build/fast/verilator/workload.passed"
 says = "gated clock pulsed at edge"
