@@ -584,3 +584,9 @@ Each of these gates also pulses at every edge that ends a cycle in which the
 registered copy of ``rst_n`` is low, as the combiner's does, and at no other
 edge while ``scan_en`` is low. No host write, APPLY or load in the gap
 reaches these registers, so no other term enters their enables.
+
+Release 1.3 keeps every gate and every edge above, and its stages hold the
+same slots in the same cycles. Inside a lane two stages hold other values:
+the combiner registers each pair of products as one sum, and the
+detector's second stage forms the whole term, which the third holds for the
+block sum.
