@@ -135,6 +135,8 @@ module meq_slicer (
   // arrives from the last lane, so that each stage of the slicer holds one
   // carry chain: the rounding add here, the symbol's saturation and the
   // difference in the slice stage, the error's rounding in the error stage.
+  // The decision reads qam a cycle earlier than before, which is safe
+  // because the configuration changes only while the datapath is idle.
   logic        sum_clk;
   logic [1:0]  arrive_constellation;
   logic [26:0] arrive_i;
