@@ -86,9 +86,9 @@ set scan_twin_pattern {SDFH\1_ASAP7_75t_\2}
 
 # A flop stands in a chain as {instance x y domain}. The first stage of a
 # synchronizer must feed its second stage and nothing else in the functional
-# mode, so a chain neither ends on one nor leaves one for the lockup latch at
-# its change of domain. Such a flop trades places with the nearest flop
-# before it that is not a first stage.
+# mode, so a chain neither ends on one nor leaves one for a lockup latch at a
+# change of domain. Such a flop trades places with the nearest flop before
+# it that is not a first stage.
 proc first_stage {flop} {
   return [regexp $::sync_first_stage [string map {\\ {}} [[lindex $flop 0] getName]]]
 }
@@ -109,14 +109,10 @@ proc move_first_stage {order position} {
 }
 
 proc keep_synchronizers_off_ends {order} {
-  set last_fabric -1
-  for {set position 0} {$position < [llength $order]} {incr position} {
-    if {[lindex $order $position 3] eq "hclk"} {
-      set last_fabric $position
+  for {set position 0} {$position < [llength $order] - 1} {incr position} {
+    if {[lindex $order $position 3] ne [lindex $order [expr {$position + 1}] 3]} {
+      set order [move_first_stage $order $position]
     }
-  }
-  if {$last_fabric >= 0 && $last_fabric < [llength $order] - 1} {
-    set order [move_first_stage $order $last_fabric]
   }
   return [move_first_stage $order [expr {[llength $order] - 1}]]
 }
@@ -165,25 +161,32 @@ proc remove_unloaded {net} {
 # Connects the scan inputs of one chain in order from the given net, with a
 # lockup latch where the domain changes, and returns the net of the last
 # output with the chain's records. A lockup latch is placed on the flop
-# before it and legalized by the detailed placer.
+# before it and legalized by the detailed placer. A chain's second latch
+# and any after it get a count behind the chain's number.
 proc stitch_chain {chain order net} {
   set block [ord::get_db_block]
   set latch_master [[ord::get_db] findMaster $::lockup_cell]
   set records {}
   set previous_domain [lindex $order 0 3]
   set position 0
+  set latches 0
   foreach flop $order {
     lassign $flop inst x y domain
     if {$domain ne $previous_domain} {
-      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+      set name scan_lockup_$chain
+      if {$latches > 0} {
+        append name _$latches
+      }
+      set latch [odb::dbInst_create $block $latch_master $name]
       $latch setLocation {*}[$previous_flop getLocation]
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      set net [odb::dbNet_create $block "${name}_q"]
       [$latch findITerm Q] connect $net
       lappend records [format "%d\t%d\t%s\t%s" $chain $position [$latch getName] lockup]
       incr position
+      incr latches
     }
     [$inst findITerm SI] connect $net
     lappend records [format "%d\t%d\t%s\t%s" $chain $position [$inst getName] $domain]
