@@ -216,14 +216,45 @@ set flop_count [llength $flops]
 set hclk_walk [dict get $walks hclk]
 set clk_walk [dict get $walks clk]
 set hclk_count [llength $hclk_walk]
+if {$chains_from_pins} {
+  lassign [flops_at_pins $clk_walk scan_in] heads_at_pins clk_walk
+  lassign [flops_at_pins $clk_walk scan_out] tails_at_pins clk_walk
+}
 set clk_first 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set size [expr {($chain + 1) * $flop_count / $scan_chains - $chain * $flop_count / $scan_chains}]
   set hclk_first [expr {$chain * $hclk_count / $scan_chains}]
   set hclk_last [expr {($chain + 1) * $hclk_count / $scan_chains - 1}]
-  set clk_last [expr {$clk_first + $size - ($hclk_last - $hclk_first + 1) - 1}]
-  set order [concat [lrange $hclk_walk $hclk_first $hclk_last] [lrange $clk_walk $clk_first $clk_last]]
-  set clk_first [expr {$clk_last + 1}]
+  set hclk_part [lrange $hclk_walk $hclk_first $hclk_last]
+  if {!$chains_from_pins} {
+    set clk_last [expr {$clk_first + $size - [llength $hclk_part] - 1}]
+    set order [concat $hclk_part [lrange $clk_walk $clk_first $clk_last]]
+    set clk_first [expr {$clk_last + 1}]
+  } else {
+    # Release 1.3 puts its pin flops at both ends and the hclk share inside
+    # the chain's share of the clk walk. The walk is cut where its flops come
+    # nearest the hclk share, within the middle half, so that the wires
+    # through both lockup latches stay short.
+    set clk_last [expr {$clk_first + $size - [llength $hclk_part] - 3}]
+    set clk_part [lrange $clk_walk $clk_first $clk_last]
+    set clk_first [expr {$clk_last + 1}]
+    lassign [lrange [lindex $hclk_part 0] 1 2] hclk_x hclk_y
+    lassign [lrange [lindex $hclk_part end] 1 2] hclk_end_x hclk_end_y
+    set cut [expr {[llength $clk_part] / 2}]
+    set best_distance 1e18
+    for {set index [expr {[llength $clk_part] / 4}]} {$index <= 3 * [llength $clk_part] / 4} {incr index} {
+      lassign [lrange [lindex $clk_part [expr {$index - 1}]] 1 2] x y
+      lassign [lrange [lindex $clk_part $index] 1 2] next_x next_y
+      set distance [expr {abs($x - $hclk_x) + abs($y - $hclk_y) + abs($next_x - $hclk_end_x)
+        + abs($next_y - $hclk_end_y)}]
+      if {$distance < $best_distance} {
+        set cut $index
+        set best_distance $distance
+      }
+    }
+    set order [concat [lrange $heads_at_pins $chain $chain] [lrange $clk_part 0 [expr {$cut - 1}]] $hclk_part \
+      [lrange $clk_part $cut end] [lrange $tails_at_pins $chain $chain]]
+  }
   set order [keep_synchronizers_off_ends $order]
   lassign [stitch_chain $chain $order [lindex $heads $chain]] net chain_records
   lappend records {*}$chain_records

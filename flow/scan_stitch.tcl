@@ -23,19 +23,27 @@ foreach inst [$block getInsts] {
 set flop_count [llength $flops]
 puts "scan stitch: $flop_count flops, [dict size $fabric] on hclk"
 
+# PIN FLOPS
+if {$chains_from_pins} {
+  lassign [flops_at_pins $flops scan_in] heads flops
+  lassign [flops_at_pins $flops scan_out] tails flops
+}
+
 # BANDS
 # The flops are cut by x into bands of equal count, one chain each. A chain
 # runs north through the west half of its band and back south through the
 # east half, so it starts and ends near its pins on the south edge. hclk
-# flops lead their chain, and a lockup latch follows them.
+# flops lead their chain, and a lockup latch follows them. With the pin
+# flops of release 1.3, the hclk flops stand between the two halves instead.
 set flops [lsort -integer -index 1 $flops]
+set band_count [llength $flops]
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $flop_count / $scan_chains}]
-  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+  set first [expr {$chain * $band_count / $scan_chains}]
+  set last [expr {($chain + 1) * $band_count / $scan_chains - 1}]
   set band [lrange $flops $first $last]
   set middle [lindex $band [expr {[llength $band] / 2}] 1]
-  set order {}
+  set parts [dict create]
   foreach domain {hclk clk} {
     set north {}
     set south {}
@@ -49,8 +57,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend south $flop
       }
     }
-    set part [concat [lsort -integer -index 2 $north] [lsort -integer -decreasing -index 2 $south]]
-    lappend order {*}$part
+    dict set parts $domain north [lsort -integer -index 2 $north]
+    dict set parts $domain south [lsort -integer -decreasing -index 2 $south]
+  }
+  if {$chains_from_pins} {
+    set order [concat [lrange $heads $chain $chain] [dict get $parts clk north] \
+      [dict get $parts hclk north] [dict get $parts hclk south] [dict get $parts clk south] \
+      [lrange $tails $chain $chain]]
+  } else {
+    set order [concat [dict get $parts hclk north] [dict get $parts hclk south] \
+      [dict get $parts clk north] [dict get $parts clk south]]
   }
   lappend chains $order
 }

@@ -84,6 +84,14 @@ set sync_first_stage {\.stage1(\$.*)?$}
 set scan_flop_pattern {^DFFHQN(x[1-3])_ASAP7_75t_(L|SL)$}
 set scan_twin_pattern {SDFH\1_ASAP7_75t_\2}
 
+# Release 1.3 gives the scan inputs half of its 0.833 ns period as input
+# delay, which leaves too little for the wire to a host register in the
+# north. Its chains start at a clk flop beside their scan input, carry their
+# hclk flops in the middle between two lockup latches, and end beside their
+# scan output.
+set chains_from_pins 0
+if {[info exists ::env(MEQ_RELEASE)] && $::env(MEQ_RELEASE) eq "1.3"} { set chains_from_pins 1 }
+
 # A flop stands in a chain as {instance x y domain}. The first stage of a
 # synchronizer must feed its second stage and nothing else in the functional
 # mode, so a chain neither ends on one nor leaves one for a lockup latch at a
@@ -115,6 +123,38 @@ proc keep_synchronizers_off_ends {order} {
     }
   }
   return [move_first_stage $order [expr {[llength $order] - 1}]]
+}
+
+# Takes for each chain the clk flop nearest its pin of the given port, one
+# that is not a synchronizer first stage, and returns these flops in chain
+# order with the flops that are left.
+proc flops_at_pins {flops port} {
+  set block [ord::get_db_block]
+  set chosen {}
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set box [[$block findBTerm "$port\[$chain\]"] getBBox]
+    set pin_x [$box xCenter]
+    set pin_y [$box yCenter]
+    set best -1
+    set best_distance 1e18
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      set flop [lindex $flops $index]
+      if {[lindex $flop 3] ne "clk"} {
+        continue
+      }
+      set distance [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
+      if {$distance < $best_distance && ![first_stage $flop]} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      error "no clk flop for $port\[$chain\]"
+    }
+    lappend chosen [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+  }
+  return [list $chosen $flops]
 }
 
 proc output_net {inst pin} {
