@@ -580,6 +580,18 @@ pattern through each chain of the final netlist. Release 1.2 keeps release
 flops, so its first flop is a host register in the north, 170 to 300 um
 from its scan input on the south edge.
 
+Release 1.3 stitches its chains in another order, because half of its
+0.833 ns period as input delay leaves too little time for that wire. Each
+chain starts at the ``clk`` flip-flop nearest its scan input and ends at the
+one nearest its scan output. Its share of the ``hclk`` flops, 49 of them,
+stands in the middle of the chain, with a lockup latch at each of the two
+changes of domain. Every chain holds 539 or 540 flip-flops and two latches.
+``build/fast/layout/cts_scan_chains.tsv`` lists them, and ``make
+fast-scan-sim`` shifts a pattern through them. After the clock tree, on
+placement's wire estimate, the scan inputs keep at least 218 ps of setup
+slack in the functional mode, where release 1.2's order missed by up to
+60 ps at this period.
+
 Both modes hold ``scan_en`` constant, so no timing check covers its tree of
 203 buffers to 8,678 enable pins, the SE pins of the 8,616 scan flip-flops
 and of the 62 clock gates. The lockup latches have none. ``make
