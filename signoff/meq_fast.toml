@@ -55,7 +55,7 @@ reason = "the flow replaces the flip-flops with scan flip-flops and stitches the
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from hclk flip-flops to clk flip-flops"
+reason = "lockup latches at each change of domain in a scan chain, from clk flip-flops to the chain's hclk flip-flops and back"
 
 # PORTS
 [[allow]]
