@@ -57,50 +57,6 @@ foreach inst [$block getInsts] {
 
 # TREES
 build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
-
-# SRAM CLOCK PIN DRIVERS
-# An SRAM clock pin loads its leaf net with 25 fF, so that net's delay is
-# mostly its resistance times the pin, and the router lays a net of 30 um on
-# M6 (12 ohm/um) where the estimate takes M5 (19 ohm/um). In release 1.2 this
-# put an SRAM 24 ps further ahead of the registers on routed wires than on
-# the estimate. From release 1.3 on, the buffer that drives an SRAM clock
-# pin alone is moved next to the pin before the trees are balanced, so that
-# the long wire carries only that buffer's input.
-if {[info exists ::env(MEQ_RELEASE)] && $::env(MEQ_RELEASE) eq "1.3"} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq {} || [llength [$net getITerms]] != 2} {
-      puts "macro [$inst getName]: clock net [$net getName] has other loads, its driver stays"
-      continue
-    }
-    set pin_box [$pin getBBox]
-    set macro_box [$inst getBBox]
-    set width [[$driver getMaster] getWidth]
-    if {[$pin_box xCenter] > [$macro_box xCenter]} {
-      set x [expr {[$macro_box xMax] + 2 * $dbu}]
-    } else {
-      set x [expr {[$macro_box xMin] - 2 * $dbu - $width}]
-    }
-    set y [$pin_box yCenter]
-    puts [format "macro %s: %s moved from (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [$driver getName] \
-      [expr {[lindex [$driver getLocation] 0] / double($dbu)}] [expr {[lindex [$driver getLocation] 1] / double($dbu)}] \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    $driver setLocation $x $y
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-
 balance_clock_trees $clock_max_skew
 
 # HCLK TRUNK DELAY
