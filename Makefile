@@ -1011,11 +1011,11 @@ fast-own-checks: fast-scan-sim fast-xprop fast-slvt fast-clock-tree fast-bench-f
 # Give SIGNOFF_FLAGS=--record to write the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Releases 1.0, 1.1 and 1.2 are signed off one after the other. A failure of
-# one does not stop the others, and the target fails if any did. Release
-# 1.2's whole-run power is judged by its variant configuration.
+# Releases 1.0 to 1.3 are signed off one after the other. A failure of one
+# does not stop the others, and the target fails if any did. The whole-run
+# power of releases 1.2 and 1.3 is judged by their variant configurations.
 signoff: views pictures route-logs $(ECO)/synth/meq.v eco-views eco-pictures eco-route-logs \
-  power-views power-pictures power-route-logs
+  power-views power-pictures power-route-logs fast-views fast-pictures fast-route-logs
 	status=0; \
 	signoff run signoff/meq.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks SCAN_NETLIST=build/layout/final.v SCAN_CHAINS=build/layout/cts_scan_chains.tsv \
@@ -1027,6 +1027,9 @@ signoff: views pictures route-logs $(ECO)/synth/meq.v eco-views eco-pictures eco
 	signoff run signoff/meq_power.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k power-own-checks PWR_SIGNOFF_REPORT=build/signoff/meq_power/report.json || status=1; \
 	signoff run signoff/meq_power_whole.toml --only bench,size,placement,power,goals --out build/signoff/meq_power_whole || status=1; \
+	signoff run signoff/meq_fast.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k fast-own-checks FST_SIGNOFF_REPORT=build/signoff/meq_fast/report.json || status=1; \
+	signoff run signoff/meq_fast_whole.toml --only bench,size,placement,power --out build/signoff/meq_fast_whole || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
