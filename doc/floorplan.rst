@@ -200,6 +200,14 @@ The chains are stitched twice.
   that synthesis put behind it. The port buffers that the clock tree stage
   adds stay on the ports when the chains are stitched again.
 * The SDFH cells have only QN, so the data inverts at every flop.
+* Release 1.3 orders its chains otherwise, at both stitchings, because
+  its scan inputs have half of 0.833 ns as input delay and their path into
+  an ``hclk`` flop is bound to one ``clk`` period. Each chain starts at the
+  ``clk`` flop nearest its scan input and ends at the one nearest its scan
+  output, and its ``hclk`` share stands in the middle, with a lockup latch
+  at each of the two changes of domain (``scan_lockup_i`` and
+  ``scan_lockup_i_1``). No synchronizer first stage stands in front of
+  either latch.
 
 With the chains stitched by position alone, neighbours often hung from leaves
 of branches that part near the root. Their paths then carried the full 5%
@@ -272,6 +280,22 @@ under 300 ps, because the 5% derates cost a path whose clock branches part
 near the root about 10% of it (30 ps, about the setup uncertainty).
 ``scripts/check_clock_tree.py`` holds the routed layout to both limits.
 
+Release 1.3 keeps the port budgets at 375 and 425 ps while ``clk`` falls to
+0.833 ns, so the top's remainder is 833 - 375 - 425 = 33 ps, and a third of
+it (11 ps) is not a budget that a tree of 7,850 sinks can meet. That
+remainder is now left to the top's own wire and buffers, and the block
+takes the port registers' spread out of its own port margin: each budget
+counts from the mean arrival, and the block's port paths keep about 200 ps
+beyond their budgets (:doc:`integration`). What bounds the skew inside the
+block is the register-to-register paths, where the spread between a
+launching and a capturing register counts fully against setup when their
+branches part near the root, and the hold repair pays for it on the short
+paths. We keep the share of the period that releases 1.0 to 1.2 gave the
+tree, 5%, which is 41.7 ps at 0.833 ns. In release 1.2 the registers alone
+spread over 27 ps on routed wires (runs/13), which leaves about 15 ps for
+the SRAM clock pins. ``scripts/check_clock_tree.py --clk-period 833`` holds
+release 1.3 to it.
+
 Construction
 ~~~~~~~~~~~~
 
@@ -333,6 +357,21 @@ clock by more than 15 ps. Of the sizes BUFx2 to BUFx16f it keeps the one
 that brings the pin nearest to 7.5 ps ahead, because a later SRAM clock
 needs more hold padding at the SRAM's inputs. BUFx12 put that pin 5.3 ps
 ahead, and the spread is now 207.5 to 243.4 ps (35.9 ps, runs/13).
+
+The cause lies at the pin. ``g_macro[0]`` of bank 1 stands in the west
+column of the bin buffer, and its clock pin faces the 6 um channel to the
+next column, which holds no rows. Its leaf buffer therefore stands on the
+first row east of the third column, 30 um away, and drives the 25 fF pin
+over that wire alone, so the net's delay is mostly the wire's resistance
+times the pin. Timed on release 1.2's clock tree stage with the estimate
+(M5, 19 ohm/um) that net took 24.4 ps. The router laid it on M6
+(12 ohm/um), and on sign-off's extraction it took 12.2 ps. The long nets
+above it on the SRAM's own branch came out faster in the same way, 24.6 ps
+in all against 10.9 ps for the registers' mean. For release 1.3 the leaf
+buffer was moved next to the pin before the trees were balanced, but the
+detailed placer put it back on the same row and the routed lead stayed at
+24.1 ps (runs/14). The hold stage's clock buffer at the pin therefore stays
+as the repair.
 
 Timing after the tree
 ~~~~~~~~~~~~~~~~~~~~~
