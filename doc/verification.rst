@@ -614,7 +614,7 @@ its five.
 Release 1.3 replaces the lane, slicer, derotator and loop filter sources
 with its own in ``releases/1.3/rtl/``, so the three faults that patch the
 lane and the slicer are written again against those files
-(``tests/faults/release_1_3/``), and ``signoff/meq_fast.toml`` names them.
+(``tests/faults/release_1_3/``), and release 1.3's sign-off names them.
 Each was planted in a copy of release 1.3's sources and run at 0.833 ns:
 
 .. list-table::
