@@ -20,10 +20,10 @@ step() {
 }
 
 # CORES
-# The host has 15 cores, shared out between the four groups below. The
+# The host has 15 cores, shared out between the five groups below. The
 # router and the simulator keep their own four threads. The layout group
-# gets six, because its activity compile and the early sign-off's six timing
-# runs lie on the longest path.
+# gets six, because the early sign-off's six timing runs lie on the longest
+# path.
 layout_cores=${CI_LAYOUT_CORES:-6}
 signoff_cores=${CI_SIGNOFF_CORES:-3}
 
@@ -52,14 +52,23 @@ step power-signoff release-1.2 "signoff run signoff/meq_power.toml -j $signoff_c
 step power-xprop release-1.2 "make power-xprop"
 step check-cases release-1.2 "make check-cases"
 
-# RELEASE 1.2 LAYOUT
-# Synthesis, the window's activity and the flow through placement, with the
-# stage-log, floorplan and equivalence checks and the early sign-off.
-step power-place layout "make -j2 power-place ACTIVITY_THREADS=$layout_cores"
-step power-flow-logs layout "make power-flow-logs"
-step power-floorplan layout "make power-floorplan-placed"
-step power-equivalence layout "make power-equiv"
-step power-early layout "make power-early EARLY_CORES=$layout_cores"
+# RELEASE 1.3 BENCH
+# Its bench at 0.833 ns with the checks inside the design, its bench,
+# coverage, mutants and faults in sign-off, and the four-state check.
+fast_checks=${FAST_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants,faults}
+step fast-bench release-1.3 "make fast-sim"
+step fast-signoff release-1.3 "signoff run signoff/meq_fast.toml -j $signoff_cores --only $fast_checks --out build/signoff-ci-fast"
+step fast-xprop release-1.3 "make fast-xprop"
+
+# RELEASE 1.3 LAYOUT
+# Synthesis and the flow through placement, with the stage-log, floorplan
+# and equivalence checks and the early sign-off. The layouts of the older
+# releases are left to make signoff.
+step fast-place layout "make fast-place"
+step fast-flow-logs layout "make fast-flow-logs"
+step fast-floorplan layout "make fast-floorplan-placed"
+step fast-equivalence layout "make fast-equiv"
+step fast-early layout "make fast-early EARLY_CORES=$layout_cores"
 
 # Arguments: command, log.
 run_command() {
@@ -94,7 +103,7 @@ run_group() {
   done
 }
 
-for group in layout release-1.0 release-1.1 release-1.2; do
+for group in layout release-1.0 release-1.1 release-1.2 release-1.3; do
   run_group "$group" &
 done
 wait
