@@ -83,6 +83,9 @@ collect_new_cells clock
 set signoff_setup_margin 10       ;# ps
 remember_cells
 repair_setup_in_place $signoff_setup_margin
+if {$slvt_cap_by_slack} {
+  hold_slvt_cap
+}
 collect_new_cells setup
 report_corners
 

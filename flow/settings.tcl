@@ -257,6 +257,12 @@ set place_density 0.62
 
 # REPAIR
 set slvt_cap 0.28
+
+# Release 1.3 repairs at the cap, so a swap back to LVT can land on a
+# path that another swap has already slowed. Its cells go back one at a
+# time, each only where its own paths keep this much setup slack afterwards.
+set slvt_cap_by_slack $chains_from_pins
+set slvt_swap_margin 12          ;# ps
 set setup_margin 0
 set hold_margin 0
 
@@ -480,6 +486,37 @@ proc report_hold_ends {margin} {
   file delete $file
 }
 
+# Swaps cells of the ranked list back to LVT one at a time, keeping each
+# swap only where the cell's worst setup slack stays above the margin, until
+# the excess is gone. Returns the count swapped and the rest of the list,
+# whose first entries the caller swaps if the margin left too few.
+proc slvt_swaps_by_slack {ranked excess} {
+  set kept 0
+  set rest {}
+  foreach entry $ranked {
+    set inst [lindex $entry 0]
+    if {$kept >= $excess || [lindex $entry 1] < $::slvt_swap_margin} {
+      lappend rest $entry
+      continue
+    }
+    set master [$inst getMaster]
+    regsub {_SL$} [$master getName] {_L} twin
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    if {$worst < $::slvt_swap_margin} {
+      $inst swapMaster $master
+      lappend rest $entry
+      continue
+    }
+    incr kept
+  }
+  puts "SLVT cap: $kept cells back to LVT above $::slvt_swap_margin ps, [expr {max(0, $excess - $kept)}] more by slack alone"
+  return [list $kept $rest]
+}
+
 # SLVT cells beyond the cap go back to their LVT twins, those with the most
 # setup slack first. The port buffers are kept as they are.
 proc hold_slvt_cap {} {
@@ -509,7 +546,13 @@ proc hold_slvt_cap {} {
       }
       lappend ranked [list $inst $worst]
     }
-    foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$excess - 1}]] {
+    set ranked [lsort -real -decreasing -index 1 $ranked]
+    set remaining $excess
+    if {$::slvt_cap_by_slack} {
+      lassign [slvt_swaps_by_slack $ranked $excess] kept ranked
+      set remaining [expr {$excess - $kept}]
+    }
+    foreach entry [lrange $ranked 0 [expr {$remaining - 1}]] {
       set inst [lindex $entry 0]
       regsub {_SL$} [[$inst getMaster] getName] {_L} twin
       $inst swapMaster [[ord::get_db] findMaster $twin]

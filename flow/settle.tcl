@@ -63,6 +63,9 @@ lock_release_cells
 open_edit_session
 remember_cells
 repair_setup_in_place $setup_target
+if {$slvt_cap_by_slack} {
+  hold_slvt_cap
+}
 unset_dont_use $hold_cells
 repair_hold_in_place $hold_target
 set_dont_use $hold_cells
