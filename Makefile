@@ -919,15 +919,18 @@ fast-route-logs: $(FST)/layout/final.odb
 
 # The locked bench of release 1.1 at clk 0.833 ns, with the checks inside
 # the design that the make runs add. The file list is release 1.2's with
-# release 1.3's sources in place of those of the same name.
+# release 1.3's sources in place of those of the same name, and release
+# 1.3's own checks at the end, after the model package that they import.
 FST_PERIOD := +period_ns=0.833
+FST_CHECKS := $(sort $(wildcard $(REL13)/tb/*_check.sv))
 
 $(STAMPS)/fast_bench.sum: FORCE
-	@$(call stamp,$(FST_RTL) $(PWR_BENCH_FILES))
+	@$(call stamp,$(FST_RTL) $(PWR_BENCH_FILES) $(FST_CHECKS))
 
 $(FST)/meq_tb.f: $(STAMPS)/fast_bench.sum
 	mkdir -p $(FST)
 	python3 scripts/file_list.py $(PWR_BENCH) $(FST_NEW) > $@
+	printf '%s\n' $(FST_CHECKS) >> $@
 
 $(FST)/sim/%.passed: $(FST)/meq_tb.f
 	mkdir -p $(FST)/sim
