@@ -326,6 +326,22 @@ through the bench's own error count, so a failure ends the run in
        value the model knows is compared word for word with the lane's
        ``fakeram_256x128``, and every row that the block's mask covered with
        its value at the start of the read-out
+   * - ``releases/1.3/tb/meq_detector_check.sv``
+     - ``meq_lane`` (each lane, release 1.3)
+     - After each slot's load the block sum equals the sum of the terms of
+       the block's stored bins so far, and at a block end that no compute
+       reset cut it equals the model's D_a
+   * - ``releases/1.3/tb/meq_loop_gate_check.sv``
+     - ``meq_loop_filter`` (release 1.3)
+     - The clocks of the capture, shift, sum, phase and start stages pulse,
+       with ``scan_en`` low, exactly at the edges that end cycles
+       t0 + l + 23 + s of the last slot (stage s from 0 to 4, antenna l from
+       0 to 3) of every read-out, and at the edges that end cycles with
+       ``rst_n_q`` low
+   * - ``releases/1.3/tb/meq_reset_gate_check.sv``
+     - ``meq_lane``, ``meq_derotator``, ``meq_slicer`` (release 1.3)
+     - Every gated clock that no other check judges pulses at every edge
+       that ends a cycle with ``rst_n_q`` low
 
 The bench marks the point for the weight check at the block's busy end,
 start + 2P. The last write-back lands 9 cycles before it, and a host write
@@ -400,6 +416,83 @@ new check was seen to fail in a copy of the RTL:
 The hold gate faults were run in the four-state simulator only. None of the
 last six faults is kept.
 Scan shift, in which ``scan_en`` opens every gate, is not judged here.
+
+Release 1.3 survivors
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check on release 1.3 (``signoff/meq_fast.toml``) left six
+survivors. Three are known from earlier releases: the combiner gate enable
+held at 1, the reset value of the slicer's ``energy_load`` and the own
+reset term of ``hold`` in the ``hclk`` side's handshake. The other three lie
+in the new lane and loop filter, and no port can show them in the locked
+bench's runs. Release 1.3's checks inside the design catch all three. They
+stand in ``releases/1.3/tb/``, and the Makefile appends them to release
+1.3's file list only, because they name gates that release 1.2's RTL does not
+have and ``tb/meq_tb.f`` must keep running on that RTL.
+
+* Bit 8 of the term inverted where the first slot's term starts lane 2's
+  block sum. D_2 is then 256 off in every block whose bin 0 is stored. The
+  ports see D only through the loop filter. Every block that the locked
+  bench runs with the loop on has kp from 22 to 26 and ki from 26 to 31, so
+  the error moves Phi by at most 2^18 and I by at most 2^14, against 2^32
+  for one step of theta0. A run with the loop on and kp of 8 or less would
+  show it in SNAP_PHASE23, but the bench is locked.
+* ``capture_any`` held at 1 in the loop filter. The shift stage's gate then
+  opens in every cycle, and its registers reload from the capture stage,
+  which holds its value between block ends, so the sum stage reads the
+  same values and only power changes.
+* The reset term of lane 0's ``hold_shift`` held at 0. The sample history
+  then does not shift in reset, and the operand select follows the same
+  enable. The history has no reset and every entry is written by a capture
+  before it is read, so no port shows it. It breaks the rule of the Test
+  section of :doc:`specification` that every clock enable is forced on
+  while the reset is asserted.
+
+Each was planted by hand in a copy of release 1.3's sources and run on all
+twelve runs in Verilator and in the four-state simulator. The combiner gate
+fault was planted again, to confirm that release 1.1's gate check still
+reaches release 1.3's lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Survivor
+     - Runs that fail
+     - First message (Verilator, ``workload``)
+   * - Detector term bit 8 in lane 2's first-slot load
+     - all twelve, in both simulators
+     - "lane 2 detector sum after slot 0 is ffffffd299d8, its terms add to
+       ffffffd298d8" at cycle 38,271
+   * - Combiner gate enable held at 1 in lane 1
+     - all twelve, in both simulators
+     - "lane 1 combiner clock pulsed at edge 39, expected closed"
+   * - ``capture_any`` held at 1
+     - all twelve, in both simulators
+     - "loop filter shift clock pulsed at edge 40, expected closed"
+   * - Reset term of lane 0's ``hold_shift`` held at 0
+     - all twelve, in both simulators
+     - "meq_tb.dut.g_lane[0].u_lane.u_hold_reset: gated clock closed at
+       edge 2 with rst_n_q low, expected a pulse" (edge 3 in the four-state
+       simulator)
+
+The four-state simulator reports the detector fault at the same slot and
+cycle with other values (ffffffd58dd8 against ffffffd58cd8 in
+``workload``). The comparison with the model at the block end also
+catches a fault in the term itself, which the sum of terms cannot. With bit 8
+of every lane 2 term inverted, ``workload``, ``phase`` and ``numerics`` fail
+in Verilator at each block end, only in that check ("lane 2 detector sum at the block end
+is fffff9554341, model fffff9552d41" in ``workload``), and the bench
+reports no symbol or snapshot error. The model's sum is not used when a
+column that the block read has become unknown or a second prediction is
+still open. With seeds 1 to 7 neither was the case at any block end, so
+every block end that no reset cut was compared, 206 in each lane over the
+twelve runs with seed 1.
+
+All twelve runs pass with the new checks in ``make -j2 fast-sim`` in both
+simulators (about 55 s), and again with seeds 2 to 7 in both. None of the
+planted faults is kept. Sign-off's mutant check runs the port-level bench,
+so it will still list all six survivors.
 
 Results
 -------
@@ -904,6 +997,18 @@ reading:
   a masked row that changed in its low four bits alone would show only
   after a later update carries into the combiner's upper 12 bits. The
   weight check reads the macros instead, and runs only in the make runs.
+* The pipeline table has the block sum of antenna l in cycle t0 + l + 23
+  and its start phase in the accumulator in cycle t0 + l + 29 after the
+  last slot. We take the six edges between them as one each for the loop
+  filter's capture, shift, sum, phase and start stages and the
+  accumulator, and the filter to run at every block end with the loop on or
+  off, since theta0 is loaded either way.
+* The Test section forces every clock enable on while the reset is
+  asserted. In the link the weight capture and snapshot gates, and in the
+  host the two holding copies' gates, are not forced, because their
+  registers have no reset and are read only once qualified. Release 1.3's
+  checks judge the rule for every gate of the lanes, the derotator, the
+  slicer and the loop filter, where it holds.
 
 What is not checked
 -------------------
@@ -919,7 +1024,9 @@ What is not checked
 * The checks inside the design in sign-off's bench, mutant and gate-level
   checks, which run the port-level bench. There the combiner clock gate
   enable stays a survivor, and the acknowledgement fault and the low bits of
-  a masked row are not seen.
+  a masked row are not seen. In release 1.3 the same holds for the detector
+  term bit, the loop filter's ``capture_any`` and the reset term of the
+  sample history gate (see Release 1.3 survivors).
 * Snapshots skipped because the previous hand-over had not finished, which
   needs block ends closer than any accepted starts can give.
 * The wrap of SNAP_BLOCKS and of the loop state modulo 2^48 over long runs.
