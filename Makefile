@@ -895,7 +895,7 @@ fast-check-views: fast-views $(FST_SIGNOFF_REPORT)
 	done
 	$(call check_logs,$(FST)/layout/check_views_ss.log $(FST)/layout/check_views_ff.log)
 	python3 scripts/check_views.py --report $(FST)/layout/check_views_ss.rpt --report $(FST)/layout/check_views_ff.rpt \
-	  --signoff $(FST_SIGNOFF_REPORT)
+	  --limits signoff/meq_fast.limits.toml --signoff $(FST_SIGNOFF_REPORT)
 
 fast-scan-input-report: $(FST)/final_rc/done scripts/report_scan_inputs.tcl
 	$(FST_ENV) MEQ_SIGNOFF_RC=$(FST_RC) MEQ_REPORT=$(FST)/layout/scan_inputs.tsv \
