@@ -375,10 +375,11 @@ eco-pictures: $(ECO)/layout/final.png $(ECO)/layout/eco.png
 # PICTURES FOR THE DOCUMENTS
 # Scaled and cut to 32 colours with ImageMagick, so that the committed files
 # stay small. Run by hand after a layout change, and commit the result.
-doc-images: build/layout/final.png $(ECO)/layout/eco.png build/power/layout/final.png
+doc-images: build/layout/final.png $(ECO)/layout/eco.png build/power/layout/final.png build/fast/layout/final.png
 	convert build/layout/final.png -resize 900x -colors 32 doc/images/layout.png
 	convert $(ECO)/layout/eco.png -resize 50% -colors 32 doc/images/eco.png
 	convert $(PWR)/layout/final.png -resize 900x -colors 32 doc/images/layout_1_2.png
+	convert $(FST)/layout/final.png -resize 900x -colors 32 doc/images/layout_1_3.png
 
 # OWN CHECKS OF THE ECO
 eco-scan-sim: $(ECO)/layout/final.v $(ECO)/layout/scan_chains.tsv
