@@ -29,6 +29,21 @@ meq_eco,setup_slack_ns,0.026099
 meq_eco,synth_cells,47581
 meq_eco,timed_endpoints,36532
 meq_eco,wire_length_um,516010
+meq_fast,bench_bin_cycles,4
+meq_fast,bench_latency_cycles,1076
+meq_fast,cell_area_um2,8322.79
+meq_fast,core_area_um2,28975.9
+meq_fast,die_area_um2,30554.3
+meq_fast,excepted_endpoints,866
+meq_fast,exceptions,4
+meq_fast,hold_slack_ns,0.006519
+meq_fast,max_delays_ns,0.833
+meq_fast,period_ns,0.833
+meq_fast,power_mw,89.2371
+meq_fast,setup_slack_ns,0.014994
+meq_fast,synth_cells,50043
+meq_fast,timed_endpoints,36564
+meq_fast,wire_length_um,528584
 meq_power,bench_bin_cycles,4
 meq_power,bench_latency_cycles,1076
 meq_power,cell_area_um2,8132.18
