@@ -10,7 +10,9 @@ placed cells with the tree, hold and port buffers once routed.
 Release 1.0 is commit c4ed604. Release 1.1, an ECO on release 1.0's routed
 layout, was first built at commit 4d8da9f, and its closure round was run at
 commit 9da81e3. Release 1.2, release 1.1's function laid out anew with less
-logic power, was built in runs/11 and released in runs/12.
+logic power, was built in runs/11 and released in runs/12. Release 1.3, the
+speed grade at 0.833 ns, was built in runs/14; its rows time ``clk`` at
+0.833 ns.
 
 RTL freeze is at commit 56b3ced, with the outline fixed at a core of
 240.624 x 120.420 um and a die of 244.944 x 124.740 um (30,554 um2). Every
@@ -210,3 +212,44 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 8,075 (1.0), 8,091 (1.1), 8,132 (1.2)
      - 52,100 (1.0), 52,282 (1.1), 53,297 (1.2)
+   * - :doc:`14-release-1-3`, baseline
+     - e2b9d84
+     - release 1.2's RTL and flow at 0.833 ns to global route: 14 scan inputs fail after the tree, 20 endpoints at global route
+     - -32.4
+     - -310
+     - not judged
+     - 0
+     - not run
+     - 16,597 with the macros
+     - 58,343
+   * - :doc:`14-release-1-3`, chain order
+     - 3ea9b26
+     - chains from the scan pins, to the hold stage: 4 endpoints fail after the tree, 43 at global route; routed repair +10.5 ps
+     - -21.1
+     - -268
+     - not judged
+     - 0
+     - not run
+     - 
+     - 
+   * - :doc:`14-release-1-3`, structure
+     - e78c115
+     - release 1.3's RTL to the hold stage: 0 fail after the tree, 11 at global route; the one-shot SLVT cap left -32.0 ps after the routed repair
+     - -31.5
+     - -106
+     - not judged
+     - 0
+     - not run
+     - 
+     - 
+   * - :doc:`14-release-1-3`, record run
+     - bdda5ef (working tree; flow of 84ff001)
+     - release 1.3 to GDS in the working tree, whole sign-off at 0.833 ns: PASS (30 passed), own checks pass; recorded
+     - +15.0
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 8,323
+     - 54,774
+
