@@ -411,3 +411,91 @@ found five faults in the plan, all serious.
        The derotator's product path does not keep release 1.1's +26.1 ps:
        +18.0 ps in runs/11's attempt 2, set by the new layout before any
        power change (+17.6 ps by the router after detailed routing).
+
+Release 1.3: speed grade
+------------------------
+
+The speed grade plan (release 1.1's function at a ``clk`` period of
+0.833 ns, at release 1.0's outline and pins) was reviewed by two reviewers,
+each on their own, with the requirements, the plan, the drafted limits, the
+specification, these notes, the run records and the locked bench. F1 to F7
+are their findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Port budgets taken as the specification's shares of 0.833 ns (333
+       and 377 ps) are looser than its 375 and 425 ps. A ``bin_`` path of
+       470 ps inside the block passes the block at +2 ps and fails in the
+       modem at -40 ps.
+     - serious
+     - The limits and ``constraints/meq_fast_func.sdc`` keep 375 and 425 ps.
+       What they leave the top at 1.2 GHz (33 ps) is in :doc:`integration`.
+     - Sign-off's port budgets at 0.833 ns; ``make fast-check-views``, which
+       read 216.2 ps of ``bin_`` setup margin and 242.6 ps of ``sym_``
+       margin in runs/14
+   * - F2
+     - The skew budget of 47 ps came from the port budgets' remainder in
+       thirds, which gives 11 ps at 0.833 ns. Release 1.2 met its budget
+       only by a clock buffer after routing at one SRAM clock pin.
+     - serious
+     - The own budget is 5% of the period, 41.7 ps, with its reason given
+       afresh in :doc:`floorplan`. The cause of the SRAM pin's 24 ps was
+       traced to its 30 um leaf net into the 25 fF pin, estimated on M5 and
+       routed on M6; moving its buffer to the pin failed, since the channel
+       beside the pin has no rows, so the buffer after routing stays as the
+       repair.
+     - ``make fast-clock-tree`` on the routed layout at 41.7 ps: 37.1 ps in
+       runs/14
+   * - F3
+     - A gap measured at placement hides the scan inputs (+244 ps instead of
+       about -11 ps), the clock-gate enables and the SRAM clock pins.
+     - serious
+     - The baseline and every attempt are timed after the clock tree with
+       propagated clocks and at global route (``make fast-gap``).
+     - runs/14, The gap at 0.833 ns. After the tree only the 14 scan inputs
+       failed (down to -60.1 ps).
+   * - F4
+     - The bench runs at 0.941 ns by default and the window file holds
+       0.941 ns times, so power and IR would be 1.0625 GHz figures, or the
+       window would take in about 14% of drain.
+     - serious
+     - ``design_fast.json`` gives ``clk`` 0.833 ns, which sign-off passes to
+       every bench run as ``+period_ns``, and the make runs pass it too. The
+       window was measured again at that period (``make fast-window``) and
+       stands in ``signoff/window_fast.toml``: 31,873.496 to 35,345.440 ns,
+       4,168 cycles, as at 0.941 ns.
+     - Sign-off's power and ir checks of release 1.3, which confirm that the
+       workload ran clk at 0.833 ns: 89.237 mW in the window, IR drop
+       1.396% (runs/14)
+   * - F5
+     - The expected gaps were taken from release 1.0's records, though the
+       first run uses release 1.2.
+     - lesser
+     - The plan states release 1.2's slacks, lanes first, and 4 spare loop
+       cycles. The measured gap differed from the expected one: synthesis
+       at 0.833 ns built the products shorter, and after the tree only the
+       scan inputs failed.
+     - runs/14, The gap at 0.833 ns
+   * - F6
+     - The weight write into the SRAM is short and bound by hold, so it is
+       no setup risk, and a faster write costs hold margin.
+     - lesser
+     - Taken off the setup list and left as short as it is.
+     - ``make fast-gap``: the SRAM write-data ends keep 109.1 ps of setup
+       after the tree and 101.9 ps at global route in release 1.3's layout
+       of runs/14; sign-off's FF hold goal, +6.5 ps in runs/14
+   * - F7
+     - The 6 ps hold promise at FF is not in the locked limits.
+     - lesser
+     - No change to the limits. The goal stands in ``signoff/meq_fast.toml``,
+       as it does in release 1.2's configuration.
+     - The goal in ``signoff/meq_fast.toml`` and sign-off's FF hold figure,
+       +6.5 ps in both modes in runs/14
