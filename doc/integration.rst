@@ -7,10 +7,10 @@ registers are in :doc:`interface`, the floorplan in :doc:`floorplan`.
 Releases
 --------
 
-Three releases share the outline, the pins and their order, so the top
-keeps one floorplan for all of them. ``make eco-lef-pins`` and ``make
-power-lef-pins`` hold the LEF pins of releases 1.1 and 1.2 to those of
-release 1.0, shape for shape.
+Four releases share the outline, the pins and their order, so the top
+keeps one floorplan for all of them. ``make eco-lef-pins``, ``make
+power-lef-pins`` and ``make fast-lef-pins`` hold the LEF pins of releases
+1.1 to 1.3 to those of release 1.0, shape for shape.
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +33,20 @@ release 1.0, shape for shape.
        streaming
      - no, logic power in the window over its target (``signoff/pending``)
      - ``make power-views``, ``build/power/layout/``
+   * - 1.3
+     - Release 1.1's function, cycle for cycle, as a speed grade with
+       ``clk`` at 0.833 ns (1.2 GHz)
+     - yes in its record run (runs/14), not yet in a release run from a
+       clean clone
+     - ``make fast-views``, ``build/fast/layout/``
 
-The top takes release 1.0's views, because release 1.0 is the only release
-that is signed off. Releases 1.1 and 1.2 are not, and the top should not
-take their views until one of them is. Their figures are given below so
-that the top can plan for them, release 1.2's from the clean-clone run of
-runs/13.
+The top takes release 1.0's views at 1.0625 GHz, because release 1.0 is
+the only release of that speed that is signed off. Releases 1.1 and 1.2
+are not, and the top should not take their views until one of them is.
+Their figures are given below so that the top can plan for them, release
+1.2's from the clean-clone run of runs/13. A top at 1.2 GHz takes release
+1.3's views, which passed sign-off in its record run (runs/14); its
+release run from a clean clone is still to come.
 
 Release 1.1 changed three things for the top, and release 1.2 keeps them:
 
@@ -118,17 +126,17 @@ column of the table names those figures for each view.
      - without taps and fill
      - nothing
    * - Parasitics
-     - ``final.spef`` (1.0), ``meq.spef`` (1.1)
+     - ``final.spef`` (1.0), ``meq.spef`` (1.1 to 1.3)
      - every routed net, extracted with the platform's rules by the router
        (1.0) or by sign-off's extraction (1.1)
      - nothing
    * - Constraints
      - ``meq_func.sdc``, ``meq_shift.sdc`` (1.0, 1.1);
        ``meq_func_ss.sdc``, ``meq_func_ff.sdc``, ``meq_shift_ss.sdc``,
-       ``meq_shift_ff.sdc`` (1.2)
+       ``meq_shift_ff.sdc`` (1.2, 1.3)
      - each mode's constraints, written from the routed layout with
        propagated clocks, at SS (1.0, 1.1) or at the corner that the name
-       gives (1.2)
+       gives (1.2, 1.3)
      - nothing
 
 Both timing models carry the functional mode only, with ``scan_en`` held
@@ -534,6 +542,35 @@ pins from one shift clock must deliver them with the same delay to within
 a few picoseconds, or the paths from the host's registers into ``u_link``
 lose hold margin.
 
+Release 1.3 at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 runs ``clk`` at 0.833 ns and keeps every port budget in
+picoseconds, as the specification gives them: ``bin_`` inputs 375 ps,
+``sym_`` outputs 425 ps, ``ahb_`` ports 1.25 ns each way on ``hclk``, the
+other ports half the period (416.5 ps), and 3 ns in the shift mode. Shares
+of the shorter period would have loosened the ``bin_`` and ``sym_``
+budgets by 42 and 48 ps, and a path that met them could fail in the modem.
+The budgets therefore leave the top 833 - 375 - 425 = 33 ps of each
+``clk`` period, where release 1.0 left 141 ps, for its own wire and
+buffers between the blocks and for the spread of the port registers around
+the mean arrival at both ends. The block's own port paths keep
+216.2 ps (``bin_`` setup) and 242.6 ps (``sym_`` clock to output) beyond
+their budgets at SS in the read-back of the views of runs/14, and 19.7 and
+42.1 ps of hold at FF. That margin is the block's, and the top cannot
+count on it without a change of the specification's budgets. The insertion delays of release 1.3's
+routed tree at SS, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, earliest to latest sink (ps)
+   * - ``clk``
+     - 206.7 to 243.8
+   * - ``hclk``
+     - 208.5 to 226.6
+
 Resets
 ------
 
@@ -585,7 +622,8 @@ Release 1.3 stitches its chains in another order, because half of its
 chain starts at the ``clk`` flip-flop nearest its scan input and ends at the
 one nearest its scan output. Its share of the ``hclk`` flops, 49 of them,
 stands in the middle of the chain, with a lockup latch at each of the two
-changes of domain. Every chain holds 539 or 540 flip-flops and two latches.
+changes of domain. Every chain holds 538 or 539 flip-flops (8,620 in all)
+and two latches.
 ``build/fast/layout/cts_scan_chains.tsv`` lists them, and ``make
 fast-scan-sim`` shifts a pattern through them. After the clock tree, on
 placement's wire estimate, the scan inputs keep at least 218 ps of setup
