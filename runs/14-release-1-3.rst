@@ -301,6 +301,11 @@ round found none. The hold stage's clock buffer went in front of
      - 1,330 (861 at SRAM inputs)
      - not compared here
 
+.. image:: ../doc/images/layout_1_3.png
+   :width: 600
+   :alt: Release 1.3's routed layout: bin buffer banks on the west, four
+         weight macros with their lanes
+
 Logic power rose by 20% for 13% more frequency, because the layout spends
 the SLVT cap and more buffers on the shorter period. The worst IR node is
 again a leaf buffer of an SRAM clock pin at a row end beside bank 1 of the
