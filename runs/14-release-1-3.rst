@@ -136,8 +136,9 @@ chain lay 170 to 300 um away. After the tree every scan input keeps at
 least +218 ps, where the baseline missed by up to -60.1 ps, and the scan
 outputs went from +69.9 to +214.4 ps. With release 1.2's RTL the chains
 held 539 or 540 flops and two latches each, and the scan shift
-simulation passed on the tree stage's netlist. With ``MEQ_RELEASE`` unset, the scan stitch and tree
-stages of release 1.2 wrote byte-identical DEFs and chain files (sha256
+simulation passed on the tree stage's netlist. With ``MEQ_RELEASE`` unset,
+the scan stitch and tree stages of release 1.2 wrote byte-identical DEFs
+and chain files (sha256
 dda4c2c6... and c2307ddb... for ``scan_stitch.def`` and ``cts.def``), and
 so did release 1.0's scan stitch stage.
 
@@ -191,8 +192,8 @@ swaps to SLVT::
    SLVT: 15309 of 54676 cells, 28.0%
    worst slack max -31.95
 
-The cap then took the SLVT cells with the most slack back to LVT all at
-once, and several of them lay on the same paths. Release 1.3 now takes
+The cap ranked the SLVT cells by their slack before any swap and took the
+excess back to LVT all at once, so swaps on one path could add up. Release 1.3 now takes
 them back one at a time and keeps a swap only where the cell's own paths
 keep 12 ps of setup afterwards. At global route that took 960 cells back
 above 12 ps (-2.9 ps against -31.5 ps), and the routed repair kept its
