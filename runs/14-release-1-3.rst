@@ -314,10 +314,16 @@ bin buffer (``clkbuf_leaf_68_clk`` at (40.554, 122.31), 9.77 mV), the
 case traced below. The own checks pass: scan shift through 16 chains of
 538 or 539 flops (8,620 flops), four-state, SLVT, clock tree, bench
 figures, views' read-back, LEF pins (301 equal to release 1.0's) and
-floorplan (bit-slice sites within 0.000 um of their plan). Release 1.0's
-LEF, which the pin check reads, was rebuilt with this round's scripts on
-the way, and its final DEF came out byte-identical to runs/13's build
-(sha256 3f4f84bf...).
+floorplan (bit-slice sites within 0.000 um of their plan).
+
+Releases 1.0 to 1.2 were then rebuilt in the working tree with this
+round's scripts (release 1.0 on the way to the LEF that the pin check
+reads, then ``make build/eco/layout/final.odb build/power/layout/final.odb``).
+Their final DEFs are byte-identical to runs/13's builds: sha256
+3f4f84bf... (1.0), 7c7e2c06... (1.1) and dc3507fd... (1.2). Release 1.2's
+hold stage settled in its first round, so the new padding in
+``flow/settle.tcl`` did not run there. No sign-off of releases 1.0 to 1.2
+was run this round.
 
 Release 1.2's IR drop, runs/12 against runs/13
 ----------------------------------------------
