@@ -322,8 +322,12 @@ reads, then ``make build/eco/layout/final.odb build/power/layout/final.odb``).
 Their final DEFs are byte-identical to runs/13's builds: sha256
 3f4f84bf... (1.0), 7c7e2c06... (1.1) and dc3507fd... (1.2). Release 1.2's
 hold stage settled in its first round, so the new padding in
-``flow/settle.tcl`` did not run there. No sign-off of releases 1.0 to 1.2
-was run this round.
+``flow/settle.tcl`` did not run there. A dry run of ``make signoff``, whose
+recipe calls make again and so runs for real, then signed off release 1.0
+on the rebuilt layout before it was stopped in release 1.1's sign-off:
+release 1.0 SIGNOFF PASS, 30 passed, its record equal in 17 of 17 figures.
+The output of release 1.0's own checks in that run was not kept, and
+releases 1.1 and 1.2 were not signed off this round.
 
 Release 1.2's IR drop, runs/12 against runs/13
 ----------------------------------------------
