@@ -491,11 +491,12 @@ are their findings.
      - Taken off the setup list and left as short as it is.
      - ``make fast-gap``: the SRAM write-data ends keep 109.1 ps of setup
        after the tree and 101.9 ps at global route in release 1.3's layout
-       of runs/14; sign-off's FF hold goal, +6.5 ps in runs/14
+       of runs/14; sign-off's FF hold goal, +6.5 ps in runs/14 and in the
+       release run of runs/15
    * - F7
      - The 6 ps hold promise at FF is not in the locked limits.
      - lesser
      - No change to the limits. The goal stands in ``signoff/meq_fast.toml``,
        as it does in release 1.2's configuration.
      - The goal in ``signoff/meq_fast.toml`` and sign-off's FF hold figure,
-       +6.5 ps in both modes in runs/14
+       +6.5 ps in both modes in runs/14 and in the release run of runs/15

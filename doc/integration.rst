@@ -36,17 +36,17 @@ power-lef-pins`` and ``make fast-lef-pins`` hold the LEF pins of releases
    * - 1.3
      - Release 1.1's function, cycle for cycle, as a speed grade with
        ``clk`` at 0.833 ns (1.2 GHz)
-     - yes in its record run (runs/14), not yet in a release run from a
-       clean clone
+     - yes, in the release run of commit 0c33ccc (runs/15)
      - ``make fast-views``, ``build/fast/layout/``
 
 The top takes release 1.0's views at 1.0625 GHz, because release 1.0 is
 the only release of that speed that is signed off. Releases 1.1 and 1.2
 are not, and the top should not take their views until one of them is.
 Their figures are given below so that the top can plan for them, release
-1.2's from the clean-clone run of runs/13. A top at 1.2 GHz takes release
-1.3's views, which passed sign-off in its record run (runs/14); its
-release run from a clean clone is still to come.
+1.2's from the clean-clone runs of runs/13 and runs/15. A top at 1.2 GHz
+takes release 1.3's views, which passed sign-off in its record run
+(runs/14) and again in the release run of commit 0c33ccc from a clean
+clone (runs/15).
 
 Release 1.1 changed three things for the top, and release 1.2 keeps them:
 
@@ -703,7 +703,7 @@ for the power window of the testbench's workload, from the first output
 symbol of the first block to the last input bin of the last block (3.92 us,
 ``signoff/window.toml``), and for the whole run, which is mostly weight
 loading with the datapath stopped. All figures are sign-off's at the
-typical corner (runs/10, runs/11).
+typical corner (runs/10, runs/11; release 1.3 runs/15).
 
 .. list-table::
    :header-rows: 1
@@ -712,26 +712,32 @@ typical corner (runs/10, runs/11).
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.3 (0.833 ns)
    * - Window, total
      - 82.172
      - 82.198
      - 79.702
+     - 89.237
    * - Window, logic
      - 30.165
      - 30.192
      - 27.558
+     - 33.143
    * - Window, SRAMs
      - 52.006
      - 52.006
      - 52.143
+     - 56.095
    * - Window, clock, sequential, combinational
      - 3.52, 11.51, 15.13
      - 3.52, 11.52, 15.15
      - 3.20, 9.75, 14.60
+     - 4.07, 11.56, 17.51
    * - Whole run, total
      - 56.482
      - 56.489
      - 56.260
+     - 60.690
 
 Of the SRAMs' 52.0 mW in the window, 31.0 mW is the fakeram views' own
 Liberty power and 21.0 mW the figures that the specification adds (3.0 mW
@@ -758,13 +764,20 @@ at the window's power:
    * - 1.2
      - 1.164%
      - 1.836%
+   * - 1.3
+     - 1.396%
+     - 1.604%
 
 The SRAMs' current sets the drop of releases 1.0 and 1.1, which is the same
 in the window as over the whole run. Release 1.2's drop was 1.535% in the
 release run of runs/12 and is 1.164% in runs/13, on the same grid and
-nearly the same power; the cause was not traced. The top's own drop comes
-on top of the block's and must stay within what the block leaves. Release
-1.2's figures are from the release run of runs/13.
+nearly the same power: runs/14 traced it to one SRAM clock buffer at a
+row end beside a macro, whose load the hold stage's new buffer took over.
+The top's own drop comes on top of the block's and must stay within what
+the block leaves. Release 1.2's figures are from the release run of
+runs/13, and release 1.3's from the release run of runs/15 (window at
+0.833 ns, ``signoff/window_fast.toml``); both runs of each gave the same
+figures.
 
 Open items
 ----------

@@ -256,6 +256,10 @@ round found none. The hold stage's clock buffer went in front of
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS meq_fast: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+The release run of commit 0c33ccc from a clean clone (runs/15) rebuilt
+this layout and passed again, with its record equal to the rows that this
+run wrote in all 17 figures.
+
 .. list-table::
    :header-rows: 1
 

@@ -253,3 +253,13 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 8,323
      - 54,774
 
+   * - :doc:`15-release-run-1-3`, release run
+     - 0c33ccc
+     - fresh clone to GDS, all four releases, 2 h 48 min 53 s: 1.0 PASS (30 passed), 1.1 OPEN (equiv listed), 1.2 OPEN (power goal listed, 27.558 mW), 1.3 PASS at 0.833 ns (31 passed); records compared and equal; own checks pass
+     - +26.1 (1.0, 1.1), +9.7 (1.2), +15.0 (1.3)
+     - 0
+     - +2.4 (1.0), +7.0 (1.1), +7.3 (1.2), +6.5 (1.3, FF)
+     - 0
+     - 0
+     - 8,075 (1.0), 8,091 (1.1), 8,132 (1.2), 8,323 (1.3)
+     - 52,100 (1.0), 52,282 (1.1), 53,297 (1.2), 54,774 (1.3)
