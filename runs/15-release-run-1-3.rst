@@ -141,3 +141,11 @@ What this run does not show
   not known here.
 * The SRAM views are typical only, so paths through the macros, power and
   IR drop rest on estimates.
+
+CI after the release run
+------------------------
+
+``bash .ci/run`` on another fresh clone of commit 0c33ccc, started after
+the release run with an empty environment (``PATH`` alone) and an empty
+``HOME``, gave 18 passed, 0 failed in 15 min 50 s (950 s), alone on the
+machine. Its longest step was release 1.3's sign-off subset (884 s).
