@@ -129,6 +129,11 @@ Final DEFs of the run (sha256):
 * release 1.3: 430ec327.... The record run's layout was not kept, so this
   DEF was compared with it only through the recorded figures, which are
   equal row for row.
+* The picture of release 1.3's layout, drawn from this run's
+  ``final.png`` as ``make doc-images`` draws it, equals the committed
+  ``doc/images/layout_1_3.png`` pixel for pixel (ImageMagick's
+  ``compare -metric AE``: 0 pixels differ); the files differ only in the
+  PNG's time stamps.
 
 What this run does not show
 ---------------------------
