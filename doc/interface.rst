@@ -69,7 +69,7 @@ Ports
      - 1
      - clk
      - east
-     - the symbols are those of bin 0
+     - the symbols are those of bin 0; low when ``sym_valid`` is low
    * - ``sym_data``
      - out
      - 80
@@ -124,7 +124,8 @@ Ports
      - 32
      - hclk
      - north
-     - read data in the data phase of a read, zero in every other cycle
+     - read data in the data phase of a read that ends OKAY, zero in every
+       other cycle, both cycles of an ERROR included
    * - ``ahb_hreadyout``
      - out
      - 1
@@ -262,7 +263,8 @@ Registers
      - SNAP_DROPS
      - RO
      - 0
-     - [15:0] dropped bins; [31:16] refused starts; both saturate
+     - [15:0] dropped bins and [31:16] refused starts since the compute
+       reset; both saturate
    * - 0x48
      - SNAP_ENERGY
      - RO
@@ -272,12 +274,13 @@ Registers
      - SNAP_PHASE01
      - RO
      - 0
-     - start phases theta0 of antennas 0 and 1 for the next block
+     - [15:0] theta0 of antenna 0; [31:16] theta0 of antenna 1, the start
+       phases for the next block
    * - 0x50
      - SNAP_PHASE23
      - RO
      - 0
-     - start phases theta0 of antennas 2 and 3
+     - [15:0] theta0 of antenna 2; [31:16] theta0 of antenna 3
 
 Writing 1 to STATUS bit 3 or 4 clears it; the other bits ignore writes.
 Unused bits read 0. A read of 0x40 returns the live SNAP_BLOCKS and copies all
@@ -334,8 +337,11 @@ Ordering
      - A request that was sent is dropped, its pending bit clears and its
        dropped bit sets. The column is not written, or the configuration is
        not copied. A queued weight write, and from release 1.1 a COMMIT in
-       its data phase, is dropped and reported alike. STATUS bit 0 then
-       shows the automatic apply pending, so it can stay set throughout.
+       its data phase, is dropped and reported alike. An APPLY still in its
+       data phase when the ``hclk`` side sees the reset is dropped without a
+       report, because the automatic apply that follows copies the
+       registers. STATUS bit 0 then shows the automatic apply pending, so it
+       can stay set throughout.
    * - Weight write served as ``rst_n`` begins
      - A column that the compute side writes in the cycle in which its reset
        begins is written, and its dropped bit can still set. Its acknowledge
@@ -344,10 +350,13 @@ Ordering
        the write is reported as dropped to be safe. Writing the column again
        is harmless.
    * - Pending request and ``hresetn``
-     - The request is dropped on both sides without a report. If
-       ``hresetn`` comes within a few cycles of the end of an earlier flag
-       handshake, a request that the compute side already sees can still be
-       served (see :doc:`specification`, Crossing handshakes).
+     - A request that the compute side has not served when it sees the
+       ``hclk`` flag is dropped on both sides without a report. One sent in
+       the last cycles before ``hresetn``, up to a command whose data phase
+       ends on the first edge that samples ``hresetn`` low, may be served
+       instead. If ``hresetn`` comes within a few cycles of the end of an
+       earlier flag handshake, a request that the compute side already sees
+       can still be served (see :doc:`specification`, Crossing handshakes).
    * - Start of block after a compute reset
      - Refused and counted until the automatic configuration copy is done.
        While ``rst_n`` is low the port takes nothing and counts nothing.

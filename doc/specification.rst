@@ -271,7 +271,8 @@ Outputs
 
 ``sym_valid`` is high for one cycle per valid bin, ``sym_sob`` with bin 0.
 ``sym_data[20c+9:20c]`` is s_c I and ``sym_data[20c+19:20c+10]`` is s_c Q.
-``sym_data`` is zero in every cycle in which ``sym_valid`` is low.
+``sym_sob`` and ``sym_data`` are zero in every cycle in which ``sym_valid``
+is low.
 
 Timing
 ------
@@ -432,7 +433,10 @@ In normal operation the requests run as follows:
 * Snapshot. At ``block_done``, if ``snap_req`` equals the synchronized
   ``snap_ack``, the compute side loads ``snap_data`` and flips ``snap_req``.
   Otherwise that block's snapshot is skipped. The ``hclk`` side copies
-  ``snap_data`` into its snapshot registers and flips ``snap_ack``.
+  ``snap_data`` into its snapshot registers and flips ``snap_ack``. A block's
+  snapshot counts every bin and start at the port up to cycle r + 33, where
+  r is the cycle in which its last slot is read. Later ones count in the
+  next block's snapshot.
 
 The flag handshake is the same in both domains. We describe it for
 ``hresetn``. The compute side does the same after ``rst_n`` with the roles

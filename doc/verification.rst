@@ -967,9 +967,7 @@ reading:
   registers are held in reset.
 * The derotator phase of bin k uses the slot index k, whether or not the
   earlier bins were present.
-* SNAP_BLOCKS in a snapshot counts the block that has just ended, and
-  SNAP_PHASE01 holds antenna 0 in bits [15:0].
-* ``sym_sob`` is low in every cycle in which ``sym_valid`` is low.
+* SNAP_BLOCKS in a snapshot counts the block that has just ended.
 * The automatic apply after a reset copies the registers as they are when it
   is sent. The bench writes no configuration register in that window, except
   before a second ``hresetn``, whose own automatic apply copies the reset
@@ -993,8 +991,6 @@ reading:
 * An automatic apply that is still in flight at a second ``rst_n`` may set
   STATUS bit 3. The bench accepts either value there, because the reset
   clears the copy in both cases.
-* A column write that meets ``hresetn`` may or may not land, without a
-  report, and the bench writes that column again before it is used.
 * A host write lands no earlier than the fourth ``clk`` edge after the end
   of its COMMIT, from the crossing as the specification describes it. A
   COMMIT that ends three or fewer cycles before ``rst_n`` is sampled low, or
