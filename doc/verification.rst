@@ -180,12 +180,14 @@ Test plan
        bins, with a column write pending; a start in the first cycle after
        ``rst_n`` rises; one-cycle ``rst_n`` pulses at four phases of ``hclk``
        after a completed and adapted write; a one-cycle pulse with an apply
-       and a write pending
+       and a write pending; a one-cycle pulse ten cycles after the last slot
+       of a block is read, while the loop filters run
      - STATUS during the reset (0x15) and after it; APPLY and COMMIT end in
        ERROR while the compute domain is in reset; the first start refused
        and its 16 bins counted; the dropped column not written; adapted
        values not replaced by a replayed write; both dropped bits set and
-       cleared by writing 1
+       cleared by writing 1; the loop-bound assertion stays quiet across the
+       last pulse, and the next block runs from phase 0
      - R8, S1, S3, S5
    * - ``reset_host``
      - ``hresetn`` held low for about ten cycles during a read-out with a column
@@ -196,8 +198,12 @@ Test plan
        no dropped bit; the APPLY ends in ERROR and the COMMIT is queued and
        lands; the datapath finishes its block on the old configuration and
        takes the reset values from the next block; the pending column is not
-       written. Then a one-cycle ``hresetn`` with a column write pending: the
-       STATUS read in the first cycle after it shows the pending bit clear
+       written. Then three one-cycle ``hresetn`` pulses, each with a transfer
+       in the first ``hclk`` cycle after it: with a column write pending, a
+       STATUS read shows the pending bit clear; with a column write pending,
+       a COMMIT ends OKAY and is queued (STATUS 0x3) and writes the staging
+       registers' reset values; with nothing pending, an APPLY ends in ERROR
+       because the automatic apply is pending, and nothing changes
      - R8, S1, S3, S5
    * - ``reset_both``
      - Three times during a read-out and incoming bins, with a column write
@@ -506,14 +512,14 @@ Results
 
 All twelve runs pass on the RTL of release 1.1 in Verilator
 (``--binary --timing``) and in the four-state simulator, with seeds 1 to 7 in
-both, with the checks inside the design on (``eco/release_1_1.patch`` of
-commit f512977). The nine runs of release 1.0 run with the mask at 0 and needed no
-change beyond the read-back of CONFIG[23:20]. The times are wall-clock
-seconds for seed 1. The Verilator figures leave out its build, and the
-four-state figures include that simulator's own compile. The twelve runs
-together take about 8.1 s in Verilator. Every run of ``reset_after_handshake``
-checks 1,008 symbols in 173,145 to 173,160 ``clk`` cycles over seeds 1 to 7,
-and ``make eco-sim`` takes 37 s with the Verilator build.
+both, with the checks inside the design on. The nine runs of release 1.0 run
+with the mask at 0 and needed no change beyond the read-back of
+CONFIG[23:20]. The times are wall-clock seconds for seed 1, taken in runs/16
+while layout runs shared the machine. The Verilator figures leave out its
+build, and the four-state figures include that simulator's own compile. The
+twelve runs together take about 3.3 s in Verilator. Every run of
+``reset_after_handshake`` checks 1,008 symbols in 173,145 to 173,160 ``clk``
+cycles over seeds 1 to 7.
 
 .. list-table::
    :header-rows: 1
@@ -527,74 +533,74 @@ and ``make eco-sim`` takes 37 s with the Verilator build.
    * - ``workload``
      - 39,546
      - 1,280
-     - 0.46
-     - 1.1
+     - 0.34
+     - 0.5
      - passes
    * - ``host``
      - 13,959
      - 240
-     - 0.18
-     - 0.9
+     - 0.13
+     - 0.5
      - passes
    * - ``framing``
      - 36,972
      - 1,265
-     - 0.48
-     - 0.9
+     - 0.17
+     - 0.5
      - passes
    * - ``numerics``
      - 18,531
      - 576
-     - 0.27
-     - 1.0
+     - 0.10
+     - 0.4
      - passes
    * - ``phase``
      - 22,195
      - 832
-     - 0.31
-     - 0.9
+     - 0.18
+     - 0.6
      - passes
    * - ``reset_compute``
-     - 25,890
-     - 160
-     - 0.31
-     - 1.0
+     - 32,421
+     - 200
+     - 0.15
+     - 0.4
      - passes
    * - ``reset_host``
-     - 13,954
-     - 112
-     - 0.18
-     - 1.0
+     - 19,065
+     - 160
+     - 0.09
+     - 0.4
      - passes
    * - ``reset_both``
      - 23,826
      - 144
-     - 0.32
-     - 0.9
+     - 0.11
+     - 0.5
      - passes
    * - ``drop_saturation``
      - 81,270
      - 300
-     - 1.44
-     - 1.6
+     - 0.66
+     - 0.8
      - passes
    * - ``mask_streams``
      - 16,597
      - 320
-     - 0.25
-     - 1.0
+     - 0.08
+     - 0.5
      - passes
    * - ``mask_apply_reset``
      - 47,184
      - 1,095
-     - 0.55
-     - 1.3
+     - 0.25
+     - 0.5
      - passes
    * - ``reset_after_handshake``
      - 173,154
      - 1,008
-     - 3.34
-     - 2.0
+     - 1.04
+     - 0.8
      - passes
 
 The workload run measures the figures from the DUT's outputs.

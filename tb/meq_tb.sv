@@ -1940,6 +1940,21 @@ module meq_tb;
       wait_until(start + BUSY_END + 300);
       check_snapshot(1);
       expect_counters(1, 0, 0);
+
+      // a one-cycle reset ten cycles after the last slot of a block is read,
+      // while the loop filters run
+      start = cycle + 40;
+      schedule_block(start, 16, SLOT);
+      wait_until(start + READ_OFFSET + SLOT * (BINS - 1) + 10);
+      pulse_compute_reset(1);
+      wait_compute_ready();
+      ahb_expect(ADDR_STATUS, 32'h0, 32'h1F);
+      rewrite_forgotten(16);
+      start = cycle + 40;
+      schedule_block(start, 24, SLOT);
+      wait_until(start + BUSY_END + 300);
+      check_snapshot(1);
+      expect_counters(1, 0, 0);
     endtask
 
     // HOST RESET
@@ -2033,6 +2048,49 @@ module meq_tb;
       end
       wait_status_clear(32'h7);
       wait_until(start + BUSY_END + 300);
+
+      // a one-cycle hresetn with a column write pending, and a COMMIT in the
+      // first cycle after it: the reset dropped that write, so the COMMIT is
+      // queued and writes the staging registers' reset values
+      apply_config(config_word(1, 1, 1, 1, 6, 1, 1), loop_word(24, 28), pair(-6, 14), pair(0, 9));
+      start = cycle + 40;
+      schedule_block(start, 24, SLOT);
+      wait_until(start + READ_OFFSET + 200);
+      random_stage(stage, 1, 3000);
+      write_column(41, 1, stage);
+      ahb_expect(ADDR_STATUS, 32'h2, 32'h1F);
+      @(posedge hclk);
+      hresetn_target = 1'b0;
+      @(negedge hclk);
+      command_span = AUTO_SPAN;
+      ids[0] = bus_submit(transfer(1, ADDR_COMMIT, random_word(), 3'd2));
+      @(posedge hclk);
+      hresetn_target = 1'b1;
+      bus_result(ids[0], 0, data);
+      command_span = COMMAND_SPAN;
+      ahb_expect(ADDR_STATUS, 32'h3, 32'h1F);
+      if (weights_dropped != 3) begin
+        fail("the column write pending at the second short hresetn was not dropped in the model");
+      end
+      wait_status_clear(32'h7);
+      wait_until(start + BUSY_END + 300);
+      check_snapshot(1);
+
+      // an APPLY in the first cycle after a one-cycle hresetn with nothing
+      // pending ends in ERROR, because the automatic apply is pending
+      @(posedge hclk);
+      hresetn_target = 1'b0;
+      @(negedge hclk);
+      ids[0] = bus_submit(transfer(1, ADDR_APPLY, random_word(), 3'd2));
+      @(posedge hclk);
+      hresetn_target = 1'b1;
+      bus_result(ids[0], 1, data);
+      wait_status_clear(32'h7);
+      check_shadow_registers();
+      start = cycle + 40;
+      schedule_block(start, 24, SLOT);
+      wait_until(start + BUSY_END + 300);
+      check_snapshot(1);
     endtask
 
     // BOTH RESETS

@@ -287,8 +287,18 @@ module meq #(
 
   // PHASE LOOP BOUND
   // Antenna 3's new start phase is loaded 31 cycles after the last bin of a
-  // block enters the derotator, inside the bound of 36.
+  // block enters the derotator, inside the bound of 36. A compute reset in
+  // any of those cycles cancels the load, so the check takes only a last
+  // bin with no reset after it.
   loop_bound : assert property (@(posedge clk) disable iff (!rst_n || !rst_n_q)
-    $past(slot_valid && slot_last, 31) |-> phase_load[3]);
+    $past(slot_valid && slot_last, 31)
+    && $past(rst_n_q, 31) && $past(rst_n_q, 30) && $past(rst_n_q, 29) && $past(rst_n_q, 28) && $past(rst_n_q, 27)
+    && $past(rst_n_q, 26) && $past(rst_n_q, 25) && $past(rst_n_q, 24) && $past(rst_n_q, 23) && $past(rst_n_q, 22)
+    && $past(rst_n_q, 21) && $past(rst_n_q, 20) && $past(rst_n_q, 19) && $past(rst_n_q, 18) && $past(rst_n_q, 17)
+    && $past(rst_n_q, 16) && $past(rst_n_q, 15) && $past(rst_n_q, 14) && $past(rst_n_q, 13) && $past(rst_n_q, 12)
+    && $past(rst_n_q, 11) && $past(rst_n_q, 10) && $past(rst_n_q, 9) && $past(rst_n_q, 8) && $past(rst_n_q, 7)
+    && $past(rst_n_q, 6) && $past(rst_n_q, 5) && $past(rst_n_q, 4) && $past(rst_n_q, 3) && $past(rst_n_q, 2)
+    && $past(rst_n_q, 1)
+    |-> phase_load[3]);
 
 endmodule

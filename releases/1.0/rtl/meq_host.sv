@@ -292,8 +292,11 @@ module meq_host (
   assign config_pending = config_queued | config_sent;
   assign weight_pending = weight_queued | weight_sent;
 
-  assign command_error = (decoded[APPLY] & (compute_in_reset | config_pending | apply_phase))
-                       | (decoded[COMMIT] & (compute_in_reset | weight_pending | commit_phase));
+  // The registered reset is still high in the first cycle after hresetn
+  // rises: the automatic apply that it queues counts as pending in that
+  // cycle already, and a weight request that it drops no longer does.
+  assign command_error = (decoded[APPLY] & (compute_in_reset | reset | config_pending | apply_phase))
+                       | (decoded[COMMIT] & (compute_in_reset | (weight_pending & ~reset) | commit_phase));
 
   assign command_apply  = apply_phase;
   assign command_weight = commit_phase;
