@@ -49,10 +49,17 @@ $(STAMPS)/$(1).sum: $(2) FORCE
 
 build/layout/$(1).odb: $(STAMPS)/$(1).sum
 	mkdir -p build/layout
-	$$(call route,flow/$(1).tcl,build/layout/$(1).log)
+	$$(LAYOUT_ENV_$(1)) $$(call route,flow/$(1).tcl,build/layout/$(1).log)
 endef
 
-$(eval $(call layout_stage,floorplan,build/synth/meq.v))
+# Release 1.0's signal pins. Every release's floorplan copies them, release
+# 1.0's own included, because the pin placer's result follows the netlist
+# and the top keeps the pins where release 1.0 has them. The table was
+# written from release 1.0's signed-off final DEF and is committed.
+PINS10 := flow/pins_release_1_0.tsv
+LAYOUT_ENV_floorplan := MEQ_PIN_TABLE=$(PINS10)
+
+$(eval $(call layout_stage,floorplan,build/synth/meq.v $(PINS10)))
 $(eval $(call layout_stage,scan_swap,build/layout/floorplan.odb))
 $(eval $(call layout_stage,pdn,build/layout/scan_swap.odb))
 $(eval $(call layout_stage,slice_plan,build/layout/pdn.odb))
@@ -430,11 +437,10 @@ eco-route-logs: $(ECO)/layout/final.odb
 PWR := build/power
 PWR_ENV = MEQ_LAYOUT_DIR=$(PWR)/layout MEQ_NETLIST=$(PWR)/synth/meq.v MEQ_PIN_TABLE=$(PWR_PINS)
 
-# Release 1.0's signal pins, which the floorplan copies. The table is
-# committed, so that release 1.2 builds without release 1.0's layout, and
-# sign-off's frozen check holds release 1.2's pins to release 1.0's final
-# DEF. make pin-table writes it again.
-PWR_PINS := flow/pins_release_1_0.tsv
+# Release 1.0's signal pins, as release 1.0's floorplan takes them.
+# Sign-off's frozen check holds release 1.2's pins to release 1.0's final
+# DEF. make pin-table writes the table again from that DEF.
+PWR_PINS := $(PINS10)
 
 pin-table: build/layout/final.def
 	python3 scripts/pin_table.py build/layout/final.def > $(PWR_PINS)

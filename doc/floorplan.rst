@@ -117,13 +117,15 @@ Pins
      - south
      - between the macros
 
-Release 1.2 is laid out anew for a top that keeps release 1.0's floorplan,
-and the pin placer's result follows the netlist: on release 1.2's first
-layout 270 pin shapes and 233 places in the order moved. Its floorplan
-therefore copies every signal pin's layer and shape from
-``flow/pins_release_1_0.tsv``, which ``scripts/pin_table.py`` writes from
-release 1.0's final DEF (``make pin-table``), and sign-off's frozen check
-holds the pins, their order and the outline to release 1.0's final DEF.
+The top keeps release 1.0's floorplan, and the pin placer's result follows
+the netlist: on release 1.2's first layout 270 pin shapes and 233 places in
+the order moved. Every release's floorplan, release 1.0's own included,
+therefore copies each signal pin's layer and shape from
+``flow/pins_release_1_0.tsv``, which ``scripts/pin_table.py`` wrote from
+release 1.0's signed-off final DEF (``make pin-table``). Sign-off's frozen
+check holds the pins, their order and the outline of releases 1.2 and 1.3
+to release 1.0's final DEF, and release 1.1's to the layout that its ECO
+starts from.
 
 Horizontal pins are on M4 and vertical ones on M5. Signals route on M2 to M7
 and clocks on M4 to M7. M8 and M9 carry only the supply.
