@@ -12,7 +12,8 @@ layout, was first built at commit 4d8da9f, and its closure round was run at
 commit 9da81e3. Release 1.2, release 1.1's function laid out anew with less
 logic power, was built in runs/11 and released in runs/12. Release 1.3, the
 speed grade at 0.833 ns, was built in runs/14; its rows time ``clk`` at
-0.833 ns.
+0.833 ns. The reset mends changed the RTL of all four, and each was laid
+out and signed off again in runs/16 (commit 730327c).
 
 RTL freeze is at commit 56b3ced, with the outline fixed at a core of
 240.624 x 120.420 um and a die of 244.944 x 124.740 um (30,554 um2). Every
@@ -263,3 +264,13 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 8,075 (1.0), 8,091 (1.1), 8,132 (1.2), 8,323 (1.3)
      - 52,100 (1.0), 52,282 (1.1), 53,297 (1.2), 54,774 (1.3)
+   * - :doc:`16-reset-mends`, record run
+     - 730327c
+     - reset mends in all four releases, each laid out again, whole sign-off with --record: 1.0 PASS (29 passed), 1.1 OPEN (equiv listed), 1.2 OPEN (power goal listed, 28.292 mW, recovery taken back), 1.3 PASS at 0.833 ns (30 passed), own clock skew check of 1.3 missed (43.8 against 41.7 ps)
+     - +26.6 (1.0, 1.1), +38.5 (1.2), +16.8 (1.3)
+     - 0
+     - +4.1 (1.0), +7.1 (1.1), +6.9 (1.2), +6.9 (1.3, FF)
+     - 0
+     - 0
+     - 8,105 (1.0), 8,118 (1.1), 8,194 (1.2), 8,350 (1.3)
+     - 52,209 (1.0), 52,337 (1.1), 53,262 (1.2), 55,105 (1.3)
