@@ -440,7 +440,7 @@ are their findings.
        What they leave the top at 1.2 GHz (33 ps) is in :doc:`integration`.
      - Sign-off's port budgets at 0.833 ns; ``make fast-check-views``, which
        read 216.2 ps of ``bin_`` setup margin and 242.6 ps of ``sym_``
-       margin in runs/14
+       margin in runs/14, and 203.7 and 204.9 ps on the layout of runs/16
    * - F2
      - The skew budget of 47 ps came from the port budgets' remainder in
        thirds, which gives 11 ps at 0.833 ns. Release 1.2 met its budget
@@ -453,7 +453,8 @@ are their findings.
        beside the pin has no rows, so the buffer after routing stays as the
        repair.
      - ``make fast-clock-tree`` on the routed layout at 41.7 ps: 37.1 ps in
-       runs/14
+       runs/14. On the layout of runs/16 it reads 43.8 ps and fails, an
+       open item of release 1.3 (:doc:`integration`)
    * - F3
      - A gap measured at placement hides the scan inputs (+244 ps instead of
        about -11 ps), the clock-gate enables and the SRAM clock pins.
@@ -474,7 +475,7 @@ are their findings.
        4,168 cycles, as at 0.941 ns.
      - Sign-off's power and ir checks of release 1.3, which confirm that the
        workload ran clk at 0.833 ns: 89.237 mW in the window, IR drop
-       1.396% (runs/14)
+       1.396% (runs/14); 88.973 mW and 1.628% in runs/16
    * - F5
      - The expected gaps were taken from release 1.0's records, though the
        first run uses release 1.2.
@@ -492,11 +493,12 @@ are their findings.
      - ``make fast-gap``: the SRAM write-data ends keep 109.1 ps of setup
        after the tree and 101.9 ps at global route in release 1.3's layout
        of runs/14; sign-off's FF hold goal, +6.5 ps in runs/14 and in the
-       release run of runs/15
+       release run of runs/15, +6.9 ps in runs/16
    * - F7
      - The 6 ps hold promise at FF is not in the locked limits.
      - lesser
      - No change to the limits. The goal stands in ``signoff/meq_fast.toml``,
        as it does in release 1.2's configuration.
      - The goal in ``signoff/meq_fast.toml`` and sign-off's FF hold figure,
-       +6.5 ps in both modes in runs/14 and in the release run of runs/15
+       +6.5 ps in both modes in runs/14 and in the release run of runs/15,
+       +6.9 ps in runs/16

@@ -358,7 +358,17 @@ puts a clock buffer at the clock pin of any SRAM that leads the mean of its
 clock by more than 15 ps. Of the sizes BUFx2 to BUFx16f it keeps the one
 that brings the pin nearest to 7.5 ps ahead, because a later SRAM clock
 needs more hold padding at the SRAM's inputs. BUFx12 put that pin 5.3 ps
-ahead, and the spread is now 207.5 to 243.4 ps (35.9 ps, runs/13).
+ahead, and the spread was 207.5 to 243.4 ps (35.9 ps, runs/13).
+
+On the layouts of runs/16, built after the reset mends had changed every
+release's synthesis, the ``clk`` arrivals spread over 44.9 ps in releases
+1.0 and 1.1 (227.6 to 272.5 ps), 40.9 ps in release 1.2 and 43.8 ps in
+release 1.3 (204.5 to 248.3 ps), where the own budget is 41.7 ps. Release
+1.3's earliest sinks are the derotator's registers behind their clock
+gates and its latest the sum registers of lanes 1 and 2 behind theirs.
+Its miss is open. The hold stage's SRAM pin repair left no SRAM among the
+extremes, and the tree builder's repair of a routed tree, tried on that
+layout, was taken back by the tool for the slack that it cost.
 
 The cause lies at the pin. ``g_macro[0]`` of bank 1 stands in the west
 column of the bin buffer, and its clock pin faces the 6 um channel to the

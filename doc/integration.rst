@@ -20,8 +20,9 @@ power-lef-pins`` and ``make fast-lef-pins`` hold the LEF pins of releases
      - Signed off
      - Views
    * - 1.0
-     - The first layout (commit c4ed604)
-     - yes
+     - The first release, laid out again with the reset mends at its own
+       pins (runs/16)
+     - yes (runs/16)
      - ``make views``, ``build/layout/``
    * - 1.1
      - An ECO on 1.0's routed layout: stream mask, weight-write report,
@@ -36,17 +37,20 @@ power-lef-pins`` and ``make fast-lef-pins`` hold the LEF pins of releases
    * - 1.3
      - Release 1.1's function, cycle for cycle, as a speed grade with
        ``clk`` at 0.833 ns (1.2 GHz)
-     - yes, in the release run of commit 0c33ccc (runs/15)
+     - yes (runs/16); the own clock skew check is open
      - ``make fast-views``, ``build/fast/layout/``
 
-The top takes release 1.0's views at 1.0625 GHz, because release 1.0 is
-the only release of that speed that is signed off. Releases 1.1 and 1.2
-are not, and the top should not take their views until one of them is.
-Their figures are given below so that the top can plan for them, release
-1.2's from the clean-clone runs of runs/13 and runs/15. A top at 1.2 GHz
-takes release 1.3's views, which passed sign-off in its record run
-(runs/14) and again in the release run of commit 0c33ccc from a clean
-clone (runs/15).
+Every release serves a command in the first ``hclk`` cycle after a
+one-cycle ``hresetn`` as :doc:`interface` gives, so each was laid out and
+signed off again, and every figure below is from the record run of
+runs/16 (commit 730327c) unless it names another run. The top takes
+release 1.0's views at 1.0625 GHz, because release 1.0 is the only release
+of that speed that is signed off. Releases 1.1 and 1.2 are not, and the top
+should not take their views until one of them is. Their figures are given
+below so that the top can plan for them. A top at 1.2 GHz takes release
+1.3's views, which passed sign-off; its routed clock tree spreads over
+43.8 ps against the block's own budget of 41.7 ps (see Clocks and
+budgets).
 
 Release 1.1 changed three things for the top, and release 1.2 keeps them:
 
@@ -520,7 +524,8 @@ count from the mean clock arrival at the block's registers: ``bin_``
 inputs arrive at most 375 ps after it, ``sym_`` outputs must be taken with
 425 ps left, and ``ahb_`` ports have 1.25 ns each way on ``hclk``. Every
 minimum port delay is 0. The top balances its own tree to the insertion
-delays below, measured on the routed layout of runs/05 without derates.
+delays below, measured on release 1.0's routed layout of runs/16 with the
+router's extraction and without derates.
 
 .. list-table::
    :header-rows: 1
@@ -529,11 +534,11 @@ delays below, measured on the routed layout of runs/05 without derates.
      - SS, earliest to latest sink (ps)
      - FF, earliest to latest sink (ps)
    * - ``clk``
-     - 221.7 to 259.9
-     - 125.3 to 152.1
+     - 227.6 to 272.5
+     - 135.6 to 162.1
    * - ``hclk``
-     - 232.9 to 261.2
-     - 134.5 to 151.6
+     - 255.7 to 275.6
+     - 147.9 to 159.9
 
 The ``clk`` figures count the SRAM clock pins. ``hclk`` has three buffers
 at its pin that bring its tree to the arrival of the ``clk`` tree, because
@@ -555,21 +560,31 @@ The budgets therefore leave the top 833 - 375 - 425 = 33 ps of each
 ``clk`` period, where release 1.0 left 141 ps, for its own wire and
 buffers between the blocks and for the spread of the port registers around
 the mean arrival at both ends. The block's own port paths keep
-216.2 ps (``bin_`` setup) and 242.6 ps (``sym_`` clock to output) beyond
-their budgets at SS in the read-back of the views of runs/14, and 19.7 and
-42.1 ps of hold at FF. That margin is the block's, and the top cannot
-count on it without a change of the specification's budgets. The insertion delays of release 1.3's
-routed tree at SS, without derates:
+203.7 ps (``bin_`` setup) and 204.9 ps (``sym_`` clock to output) beyond
+their budgets at SS in the read-back of the views of runs/16, and 20.6 and
+29.2 ps of hold at FF. That margin is the block's, and the top cannot
+count on it without a change of the specification's budgets. The insertion
+delays of release 1.3's routed tree, measured as release 1.0's:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - SS, earliest to latest sink (ps)
+     - FF, earliest to latest sink (ps)
    * - ``clk``
-     - 206.7 to 243.8
+     - 204.5 to 248.3
+     - 118.6 to 149.5
    * - ``hclk``
-     - 208.5 to 226.6
+     - 228.6 to 246.1
+     - 131.1 to 143.0
+
+The ``clk`` spread at SS, 43.8 ps, is over the block's own budget of
+41.7 ps (:doc:`floorplan`). Its earliest sinks are the derotator's
+registers behind their clock gates, its latest the sum registers of lanes
+1 and 2 behind theirs. The paths between them are timed with that spread
+and pass sign-off, so the miss costs the top nothing at the ports, whose
+registers sign-off holds to its own port skew limit.
 
 Resets
 ------
@@ -626,12 +641,12 @@ changes of domain. Every chain holds 538 or 539 flip-flops (8,620 in all)
 and two latches.
 ``build/fast/layout/cts_scan_chains.tsv`` lists them, and ``make
 fast-scan-sim`` shifts a pattern through them. After the clock tree, on
-placement's wire estimate, the scan inputs keep at least 218 ps of setup
-slack in the functional mode, where release 1.2's order missed by up to
-60 ps at this period.
+placement's wire estimate, the scan inputs kept at least 218 ps of setup
+slack in the functional mode in runs/14, where release 1.2's order missed
+by up to 60 ps at this period.
 
 Both modes hold ``scan_en`` constant, so no timing check covers its tree of
-203 buffers to 8,678 enable pins, the SE pins of the 8,616 scan flip-flops
+200 buffers to 8,678 enable pins, the SE pins of the 8,616 scan flip-flops
 and of the 62 clock gates. The lockup latches have none. ``make
 scan-enable-report`` times the tree on the routed layout with
 ``scripts/report_scan_enable.tcl``, one corner a session. It lifts the case
@@ -641,8 +656,8 @@ arrival carries the late 5% and the earliest the early 5%. The script fails
 when a file cannot be read or when it finds no enable pin, or one that
 ``scan_en`` does not reach.
 
-The figures below come from the routed layouts of release 1.0 (commit
-b6f67d1) and of release 1.1's ECO, each with its ``final.spef``
+The figures below come from the routed layouts of release 1.0 and of
+release 1.1's ECO in runs/16, each with its ``final.spef``
 (``make scan-enable-report`` and ``make eco-scan-enable-report``). Arrivals
 count from the edge at the input of the driving BUFx2, so they include its
 delay. The ECO adds the enable pins of its 12 flip-flops to existing
@@ -660,33 +675,33 @@ buffers of the tree.
    * - 1.0
      - SS
      - 8,678
-     - 1,263.2
-     - 107.0
-     - 158.1
+     - 821.8
+     - 83.3
+     - 116.8
    * - 1.0
      - FF
      - 8,678
-     - 705.8
-     - 65.8
-     - 94.9
+     - 500.3
+     - 51.2
+     - 80.9
    * - 1.1
      - SS
      - 8,690
-     - 1,264.1
-     - 107.0
-     - 158.1
+     - 822.2
+     - 83.3
+     - 116.8
    * - 1.1
      - FF
      - 8,690
-     - 706.2
-     - 65.8
-     - 94.9
+     - 500.5
+     - 51.2
+     - 80.9
 
-The latest arrival is at ``g_lane[3].u_lane.record_index[5][1]`` at both
+The latest arrival is at ``g_lane[3].u_lane.rounded_valid`` at both
 corners. The tester must change ``scan_en`` at least the latest SS arrival,
 plus the SE setup time, before the clock edge that is to see the new value.
 The earliest FF arrival is shorter than the clock insertion delay at FF
-(from 125.3 ps, above), so a change that comes with a clock edge can reach
+(from 135.6 ps, above), so a change that comes with a clock edge can reach
 some flip-flops before that edge does. A change must therefore also stay
 clear of the edge before it, and the 10 ns shift period leaves room for
 both.
@@ -703,7 +718,8 @@ for the power window of the testbench's workload, from the first output
 symbol of the first block to the last input bin of the last block (3.92 us,
 ``signoff/window.toml``), and for the whole run, which is mostly weight
 loading with the datapath stopped. All figures are sign-off's at the
-typical corner (runs/10, runs/11; release 1.3 runs/15).
+typical corner in runs/16, those of releases 1.0 and 1.1 in the window from
+``signoff/meq_window.toml`` and ``signoff/meq_eco_window.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -714,30 +730,30 @@ typical corner (runs/10, runs/11; release 1.3 runs/15).
      - Release 1.2
      - Release 1.3 (0.833 ns)
    * - Window, total
-     - 82.172
-     - 82.198
-     - 79.702
-     - 89.237
+     - 82.465
+     - 82.484
+     - 80.431
+     - 88.973
    * - Window, logic
-     - 30.165
-     - 30.192
-     - 27.558
-     - 33.143
+     - 30.447
+     - 30.466
+     - 28.292
+     - 32.932
    * - Window, SRAMs
-     - 52.006
-     - 52.006
-     - 52.143
-     - 56.095
+     - 52.018
+     - 52.018
+     - 52.139
+     - 56.041
    * - Window, clock, sequential, combinational
-     - 3.52, 11.51, 15.13
-     - 3.52, 11.52, 15.15
-     - 3.20, 9.75, 14.60
-     - 4.07, 11.56, 17.51
+     - 3.68, 11.46, 15.31
+     - 3.68, 11.47, 15.32
+     - 3.27, 9.77, 15.26
+     - 3.97, 11.56, 17.40
    * - Whole run, total
-     - 56.482
-     - 56.489
-     - 56.260
-     - 60.690
+     - 56.689
+     - 56.695
+     - 56.459
+     - 60.609
 
 Of the SRAMs' 52.0 mW in the window, 31.0 mW is the fakeram views' own
 Liberty power and 21.0 mW the figures that the specification adds (3.0 mW
@@ -756,28 +772,24 @@ at the window's power:
      - Drop in the window
      - Left to the top of 3%
    * - 1.0
-     - 1.103%
-     - 1.897%
+     - 1.021%
+     - 1.979%
    * - 1.1
-     - 1.103%
-     - 1.897%
+     - 1.021%
+     - 1.979%
    * - 1.2
-     - 1.164%
-     - 1.836%
+     - 1.089%
+     - 1.911%
    * - 1.3
-     - 1.396%
-     - 1.604%
+     - 1.628%
+     - 1.372%
 
 The SRAMs' current sets the drop of releases 1.0 and 1.1, which is the same
-in the window as over the whole run. Release 1.2's drop was 1.535% in the
-release run of runs/12 and is 1.164% in runs/13, on the same grid and
-nearly the same power: runs/14 traced it to one SRAM clock buffer at a
-row end beside a macro, whose load the hold stage's new buffer took over.
-The top's own drop comes on top of the block's and must stay within what
-the block leaves. Release 1.2's figures are from the release run of
-runs/13, and release 1.3's from the release run of runs/15 (window at
-0.833 ns, ``signoff/window_fast.toml``); both runs of each gave the same
-figures.
+in the window as over the whole run. In every release the worst VDD node
+is a clock buffer at about (40.7, 121.8) um, at the north edge just east
+of the bin buffer's upper bank. The top's own drop comes on
+top of the block's and must stay within what the block leaves. Release
+1.3's window is taken at 0.833 ns (``signoff/window_fast.toml``).
 
 Open items
 ----------
@@ -785,16 +797,20 @@ Open items
 * The SRAM macros have a typical timing view only, used at every corner with
   a 10% derate, and no layout. Paths through them, the power and the IR drop
   are estimates, and the GDS holds empty cells for them.
-* Release 1.0 has 2.4 ps of hold slack at FF (runs/05), on the data input
-  of a weight macro. A top that times it flat should expect hold a few
-  picoseconds worse than the block alone. Releases 1.1 and 1.2 keep 6 ps,
-  but neither is signed off.
+* Release 1.0 has 4.1 ps of hold slack at FF, on the data input of a
+  weight macro. A top that times it flat should expect hold a few
+  picoseconds worse than the block alone. Releases 1.1 to 1.3 keep 6 ps,
+  and of them only release 1.3 is signed off.
 * Release 1.2 is not signed off: its logic power in the window is
-  27.558 mW against the target of 27.17 mW (``signoff/pending``, runs/11,
-  runs/13). Every other check of sign-off and every own check passes in
-  runs/13. Its derotator product path has less setup slack than release
-  1.1's +26.1 ps (+18.0 ps in runs/11), set by the new placement and
-  routing before any power change.
+  28.292 mW against the target of 27.17 mW (``signoff/pending``). On the
+  layout of runs/16 its power recovery took its whole result back, and its
+  SLVT share is 27.8% where it was 15.4% with the recovery (runs/13).
+  Every other check of sign-off and every own check passes. The target
+  is 10% below release 1.1's logic power of runs/10 (30.192 mW); release
+  1.1's layout of runs/16 gives 30.466 mW.
+* Release 1.3's routed clock tree spreads over 43.8 ps against the own
+  budget of 41.7 ps (runs/16), and its own clock tree check fails on
+  that. Sign-off passes, with its port registers within its own limit.
 * Release 1.1 is not signed off: sign-off's equivalence check leaves 72
   registers of lane 0's weight-update products undecided
   (``signoff/pending``). Synthesis of the patched RTL maps those products in

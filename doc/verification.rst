@@ -431,7 +431,8 @@ In release 1.3's record run (runs/14) the twelve runs at 0.833 ns covered
 lane's block sum that clears it when a block's first slot is not present
 (``releases/1.3/rtl/meq_lane.sv``, ``2'b01``), which no run of the locked
 bench reaches. The mutant check caught 27 of 30 mutants over all modules
-and 17 of 20 in control logic.
+and 17 of 20 in control logic. The record run of runs/16, with the reset
+mends, gave the same figures.
 
 Sign-off's mutant check on release 1.3 (``signoff/meq_fast.toml``) left six
 survivors. Three are known from earlier releases: the combiner gate enable
