@@ -41,9 +41,9 @@ power-lef-pins`` and ``make fast-lef-pins`` hold the LEF pins of releases
      - ``make fast-views``, ``build/fast/layout/``
 
 Every release serves a command in the first ``hclk`` cycle after a
-one-cycle ``hresetn`` as :doc:`interface` gives, so each was laid out and
-signed off again, and every figure below is from the record run of
-runs/16 (commit 730327c) unless it names another run. The top takes
+one-cycle ``hresetn`` as :doc:`interface` gives. Every figure below is
+from the record run of runs/16 (commit 730327c) unless it names another
+run. The top takes
 release 1.0's views at 1.0625 GHz, because release 1.0 is the only release
 of that speed that is signed off. Releases 1.1 and 1.2 are not, and the top
 should not take their views until one of them is. Their figures are given
