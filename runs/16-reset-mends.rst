@@ -253,6 +253,28 @@ folder, rebuilt the four final DEFs with one ``make -j3`` in 22 min 23 s,
 byte for byte equal to those above, while the CI run below shared the
 machine.
 
+In that clone, checked out at commit 3974492 (whose changes since commit
+730327c are documents and ``signoff/pending``, so make kept every
+layout), one ``make -j3 signoff`` without ``--record`` ran every sign-off
+and own check in 68 min 36 s, alone on the machine, from 02:35:26. Each
+record check compared the run with the committed rows and passed:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN meq_eco (not signed off): 30 passed; open: equiv; not applicable: antenna, rebuilt, levels
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN meq_power (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS meq_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   clk            204.5          248.3    300  43.8   41.7  MISS skew
+   CLOCK TREE CHECK FAIL (1 misses)
+
+Every figure equals the record run's, and every own check passed but
+release 1.3's clock tree check, so make exited with status 2.
+
 ``bash .ci/run`` on another clean clone of commit 165e1b4, with an empty
 environment (``PATH`` alone) and an empty ``HOME``, gave 18 passed,
 0 failed in 640 s. Its longest step was release 1.3's sign-off subset

@@ -274,3 +274,13 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 8,105 (1.0), 8,118 (1.1), 8,194 (1.2), 8,350 (1.3)
      - 52,209 (1.0), 52,337 (1.1), 53,262 (1.2), 55,105 (1.3)
+   * - :doc:`16-reset-mends`, clean clone
+     - 730327c (layouts), 3974492 (sign-off)
+     - clean clone: four final DEFs byte-identical in 22 min 23 s, then one make -j3 signoff in 68 min 36 s: verdicts as in the record run, records 17/17, 17/17, 18/18 and 17/17 equal; own checks pass but release 1.3's clock tree check
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - as above
