@@ -434,7 +434,7 @@ In normal operation the requests run as follows:
   ``snap_ack``, the compute side loads ``snap_data`` and flips ``snap_req``.
   Otherwise that block's snapshot is skipped. The ``hclk`` side copies
   ``snap_data`` into its snapshot registers and flips ``snap_ack``. A block's
-  snapshot counts every bin and start at the port up to cycle r + 33, where
+  snapshot counts every bin and start at the port up to cycle r + 32, where
   r is the cycle in which its last slot is read. Later ones count in the
   next block's snapshot.
 
