@@ -492,25 +492,27 @@ $(eval $(call power_stage,cts,$(PWR)/layout/repair.odb))
 $(eval $(call power_stage,global_route,$(PWR)/layout/cts.odb))
 $(eval $(call power_stage,detail_route,$(PWR)/layout/global_route.odb))
 $(eval $(call power_stage,eco,$(PWR)/layout/detail_route.odb,$(PWR_ACTIVITY)))
+$(eval $(call power_stage,clock_balance,$(PWR)/layout/eco.odb))
 
 power-place: $(PWR)/layout/repair.odb
 
 $(PWR)/layout/repair.def: $(PWR)/layout/repair.odb ;
 $(PWR)/layout/cts_scan_chains.tsv: $(PWR)/layout/cts.odb ;
 $(PWR)/layout/eco.def: $(PWR)/layout/eco.odb ;
+$(PWR)/layout/clock_balance.def: $(PWR)/layout/clock_balance.odb ;
 $(PWR)/layout/hold.def: $(PWR)/layout/hold.odb ;
 
 # Sign-off's extraction of the routed layout, on which the last hold
 # padding and setup check run.
-$(STAMPS)/power_rc.sum: $(PWR)/layout/eco.odb FORCE
-	@$(call stamp,$(PWR)/layout/eco.def signoff/meq_power.toml)
+$(STAMPS)/power_rc.sum: $(PWR)/layout/clock_balance.odb FORCE
+	@$(call stamp,$(PWR)/layout/clock_balance.def signoff/meq_power.toml)
 
 $(PWR)/rc/done: $(STAMPS)/power_rc.sum
-	signoff run signoff/meq_power.toml -D layout=eco --only parasitics --out $(PWR)/rc
+	signoff run signoff/meq_power.toml -D layout=clock_balance --only parasitics --out $(PWR)/rc
 	touch $@
 
 $(STAMPS)/power_hold.sum: $(PWR)/rc/done FORCE
-	@$(call stamp,$(PWR)/layout/eco.def $(PWR)/rc/parasitics/SS.spef $(PWR)/rc/parasitics/FF.spef \
+	@$(call stamp,$(PWR)/layout/clock_balance.def $(PWR)/rc/parasitics/SS.spef $(PWR)/rc/parasitics/FF.spef \
 	  flow/hold.tcl flow/settle.tcl flow/settle_check.tcl eco/common.tcl tools/eco_hooks.tcl flow/settings.tcl signoff/meq_power.toml \
 	  $(SDC) $(ROUTER_FILES))
 
@@ -643,7 +645,7 @@ $(PWR)/layout/global_route_congestion.png: $(PWR)/layout/global_route.odb flow/c
 power-pictures: $(PWR)/layout/final.png $(PWR)/layout/global_route_congestion.png
 
 power-route-logs: $(PWR)/layout/final.odb
-	$(call check_logs,$(addprefix $(PWR)/layout/,$(STAGES:%=%.log) $(ROUTE_STAGES:%=%.log) hold.log) \
+	$(call check_logs,$(addprefix $(PWR)/layout/,$(STAGES:%=%.log) $(ROUTE_STAGES:%=%.log) clock_balance.log hold.log) \
 	  $(wildcard $(PWR)/layout/settle_*.log))
 
 # The bench of release 1.1, locked, with the checks inside the design that
@@ -790,6 +792,7 @@ $(eval $(call fast_stage,cts,$(FST)/layout/repair.odb))
 $(eval $(call fast_stage,global_route,$(FST)/layout/cts.odb))
 $(eval $(call fast_stage,detail_route,$(FST)/layout/global_route.odb))
 $(eval $(call fast_stage,eco,$(FST)/layout/detail_route.odb))
+$(eval $(call fast_stage,clock_balance,$(FST)/layout/eco.odb))
 
 fast-place: $(FST)/layout/repair.odb
 fast-global-route: $(FST)/layout/global_route.odb
@@ -797,6 +800,7 @@ fast-global-route: $(FST)/layout/global_route.odb
 $(FST)/layout/repair.def: $(FST)/layout/repair.odb ;
 $(FST)/layout/cts_scan_chains.tsv: $(FST)/layout/cts.odb ;
 $(FST)/layout/eco.def: $(FST)/layout/eco.odb ;
+$(FST)/layout/clock_balance.def: $(FST)/layout/clock_balance.odb ;
 $(FST)/layout/hold.def: $(FST)/layout/hold.odb ;
 
 # THE GAP
@@ -813,15 +817,15 @@ fast-gap: $(FST)/gap/cts.tsv $(FST)/gap/global_route.tsv scripts/gap.py
 
 # Sign-off's extraction of the routed layout, on which the last hold
 # padding and setup check run, as for release 1.2.
-$(STAMPS)/fast_rc.sum: $(FST)/layout/eco.odb FORCE
-	@$(call stamp,$(FST)/layout/eco.def signoff/meq_fast.toml)
+$(STAMPS)/fast_rc.sum: $(FST)/layout/clock_balance.odb FORCE
+	@$(call stamp,$(FST)/layout/clock_balance.def signoff/meq_fast.toml)
 
 $(FST)/rc/done: $(STAMPS)/fast_rc.sum
-	signoff run signoff/meq_fast.toml -D layout=eco --only parasitics --out $(FST)/rc
+	signoff run signoff/meq_fast.toml -D layout=clock_balance --only parasitics --out $(FST)/rc
 	touch $@
 
 $(STAMPS)/fast_hold.sum: $(FST)/rc/done FORCE
-	@$(call stamp,$(FST)/layout/eco.def $(FST)/rc/parasitics/SS.spef $(FST)/rc/parasitics/FF.spef \
+	@$(call stamp,$(FST)/layout/clock_balance.def $(FST)/rc/parasitics/SS.spef $(FST)/rc/parasitics/FF.spef \
 	  flow/hold.tcl flow/settle.tcl flow/settle_check.tcl eco/common.tcl tools/eco_hooks.tcl flow/settings.tcl \
 	  signoff/meq_fast.toml $(FST_SDCS) $(ROUTER_FILES))
 
@@ -921,7 +925,7 @@ fast-flow-logs: $(FST)/layout/repair.odb
 	$(call check_logs,$(STAGES:%=$(FST)/layout/%.log))
 
 fast-route-logs: $(FST)/layout/final.odb
-	$(call check_logs,$(addprefix $(FST)/layout/,$(STAGES:%=%.log) $(ROUTE_STAGES:%=%.log) hold.log) \
+	$(call check_logs,$(addprefix $(FST)/layout/,$(STAGES:%=%.log) $(ROUTE_STAGES:%=%.log) clock_balance.log hold.log) \
 	  $(wildcard $(FST)/layout/settle_*.log))
 
 # The locked bench of release 1.1 at clk 0.833 ns, with the checks inside

@@ -4,13 +4,13 @@ source [file join [file dirname [info script]] .. eco common.tcl]
 # LAST HOLD PADDING AND SETUP CHECK ON SIGN-OFF'S PARASITICS
 # The router's extraction differs from sign-off's by an amount that changed
 # sign between releases, so no fixed correction is applied to it. After
-# detailed routing and the repair on the router's own extraction, each
-# corner is timed on sign-off's extraction of this layout, the ends under
+# detailed routing, the repair on the router's own extraction and the clock
+# balance (flow/clock_balance.tcl), each corner is timed on sign-off's extraction of this layout, the ends under
 # the hold target are padded to it with buffers alone, and setup is checked
 # on the same files. MEQ_SIGNOFF_RC names the folder of SS.spef and FF.spef.
 set signoff_rc_dir $::env(MEQ_SIGNOFF_RC)
 set clock_tree_built 1
-read_layout $layout_dir/eco.odb $signoff_rc_dir
+read_layout $layout_dir/clock_balance.odb $signoff_rc_dir
 
 # Every cell now placed stays where it is; only the hold cells of this stage
 # are placed.
