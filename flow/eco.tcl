@@ -20,6 +20,53 @@ unset_dont_use $hold_cells
 repair_routed $eco_setup_margin $eco_hold_margin
 set_dont_use $hold_cells
 
+# THRESHOLD RECOVERY BY SLACK
+# The router's power recovery below is all or nothing: where its last step,
+# which resizes some 8,000 cells at once, lands under its margin, it takes
+# its whole result back, and on which netlist that happens changes with a
+# few gates (release 1.2 after the reset mends: -2.773 ps, nothing kept).
+# This step follows it in every case. Each SLVT cell goes back to its LVT
+# twin, the cell with the most setup slack first, and keeps the swap only
+# where the worst slack at its outputs stays at or above the margin; a swap
+# that costs more is undone alone. The twins share the footprint and the
+# pins, so no wire changes. The scan input repeaters keep their sizes, as
+# they do in the power recovery.
+proc recover_vt_by_slack {margin} {
+  set ranked {}
+  set repeaters [scan_input_repeaters]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] || $inst in $repeaters
+        || ![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      continue
+    }
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    if {$worst >= $margin} {
+      lappend ranked [list $inst $worst]
+    }
+  }
+  set kept 0
+  foreach entry [lsort -real -decreasing -index 1 $ranked] {
+    set inst [lindex $entry 0]
+    set master [$inst getMaster]
+    regsub {_SL$} [$master getName] {_L} twin
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set worst 1e9
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    if {$worst < $margin} {
+      $inst swapMaster $master
+    } else {
+      incr kept
+    }
+  }
+  puts "threshold recovery: $kept of [llength $ranked] SLVT cells with $margin ps of setup slack back to LVT"
+  report_worst_slack -max
+}
+
 # POWER RECOVERY
 # The recovery takes its whole result back where its last step lands under
 # the margin, and that step overshoots by 2 to 5 ps. It therefore runs to a
@@ -33,6 +80,8 @@ if {[info exists ::env(MEQ_ACTIVITY)]} {
   unset_dont_use $hold_cells
   repair_routed $recovery_setup_margin $eco_hold_margin
   set_dont_use $hold_cells
+  report_window_power func_ss
+  recover_vt_by_slack $eco_setup_margin
   report_window_power func_ss
   report_checks -path_delay max -scenes func_ss -to [get_pins u_derotator.product_*/D] -format end -group_path_count 3
 }
