@@ -453,8 +453,8 @@ are their findings.
        beside the pin has no rows, so the buffer after routing stays as the
        repair.
      - ``make fast-clock-tree`` on the routed layout at 41.7 ps: 37.1 ps in
-       runs/14. On the layout of runs/16 it reads 43.8 ps and fails, an
-       open item of release 1.3 (:doc:`integration`)
+       runs/14, and 37.3 ps in runs/17 after the clock balance on the routed
+       layout (``flow/clock_balance.tcl``)
    * - F3
      - A gap measured at placement hides the scan inputs (+244 ps instead of
        about -11 ps), the clock-gate enables and the SRAM clock pins.

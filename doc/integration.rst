@@ -37,20 +37,20 @@ power-lef-pins`` and ``make fast-lef-pins`` hold the LEF pins of releases
    * - 1.3
      - Release 1.1's function, cycle for cycle, as a speed grade with
        ``clk`` at 0.833 ns (1.2 GHz)
-     - yes (runs/16); the own clock skew check is open
+     - yes (runs/17)
      - ``make fast-views``, ``build/fast/layout/``
 
 Every release serves a command in the first ``hclk`` cycle after a
 one-cycle ``hresetn`` as :doc:`interface` gives. Every figure below is
 from the record run of runs/16 (commit 730327c) unless it names another
-run. The top takes
+run; release 1.2's and release 1.3's layouts and figures are from the
+record run of runs/17 (commit 6d14cfa), where releases 1.0 and 1.1 were
+rebuilt unchanged. The top takes
 release 1.0's views at 1.0625 GHz, because release 1.0 is the only release
 of that speed that is signed off. Releases 1.1 and 1.2 are not, and the top
 should not take their views until one of them is. Their figures are given
 below so that the top can plan for them. A top at 1.2 GHz takes release
-1.3's views, which passed sign-off; its routed clock tree spreads over
-43.8 ps against the block's own budget of 41.7 ps (see Clocks and
-budgets).
+1.3's views, which passed sign-off and every own check.
 
 Release 1.1 changed three things for the top, and release 1.2 keeps them:
 
@@ -562,7 +562,7 @@ buffers between the blocks and for the spread of the port registers around
 the mean arrival at both ends. The block's own port paths keep
 203.7 ps (``bin_`` setup) and 204.9 ps (``sym_`` clock to output) beyond
 their budgets at SS in the read-back of the views of runs/16, and 20.6 and
-29.2 ps of hold at FF. That margin is the block's, and the top cannot
+29.2 ps of hold at FF (not read again for runs/17). That margin is the block's, and the top cannot
 count on it without a change of the specification's budgets. The insertion
 delays of release 1.3's routed tree, measured as release 1.0's:
 
@@ -573,18 +573,15 @@ delays of release 1.3's routed tree, measured as release 1.0's:
      - SS, earliest to latest sink (ps)
      - FF, earliest to latest sink (ps)
    * - ``clk``
-     - 204.5 to 248.3
-     - 118.6 to 149.5
+     - 204.7 to 242.0
+     - 118.7 to 144.4
    * - ``hclk``
      - 228.6 to 246.1
      - 131.1 to 143.0
 
-The ``clk`` spread at SS, 43.8 ps, is over the block's own budget of
-41.7 ps (:doc:`floorplan`). Its earliest sinks are the derotator's
-registers behind their clock gates, its latest the sum registers of lanes
-1 and 2 behind theirs. The paths between them are timed with that spread
-and pass sign-off, so the miss costs the top nothing at the ports, whose
-registers sign-off holds to its own port skew limit.
+The ``clk`` spread at SS, 37.3 ps, is within the block's own budget of
+41.7 ps (:doc:`floorplan`), after the flow's clock balance sized three
+buffers of the late gated branches on the routed layout.
 
 Resets
 ------
@@ -718,7 +715,7 @@ for the power window of the testbench's workload, from the first output
 symbol of the first block to the last input bin of the last block (3.92 us,
 ``signoff/window.toml``), and for the whole run, which is mostly weight
 loading with the datapath stopped. All figures are sign-off's at the
-typical corner in runs/16, those of releases 1.0 and 1.1 in the window from
+typical corner in runs/16 (releases 1.2 and 1.3 in runs/17), those of releases 1.0 and 1.1 in the window from
 ``signoff/meq_window.toml`` and ``signoff/meq_eco_window.toml``.
 
 .. list-table::
@@ -732,13 +729,13 @@ typical corner in runs/16, those of releases 1.0 and 1.1 in the window from
    * - Window, total
      - 82.465
      - 82.484
-     - 80.431
-     - 88.973
+     - 79.656
+     - 88.964
    * - Window, logic
      - 30.447
      - 30.466
-     - 28.292
-     - 32.932
+     - 27.516
+     - 32.923
    * - Window, SRAMs
      - 52.018
      - 52.018
@@ -747,13 +744,13 @@ typical corner in runs/16, those of releases 1.0 and 1.1 in the window from
    * - Window, clock, sequential, combinational
      - 3.68, 11.46, 15.31
      - 3.68, 11.47, 15.32
-     - 3.27, 9.77, 15.26
-     - 3.97, 11.56, 17.40
+     - 3.27, 9.76, 14.49
+     - 3.96, 11.56, 17.40
    * - Whole run, total
      - 56.689
      - 56.695
-     - 56.459
-     - 60.609
+     - 56.239
+     - 60.600
 
 Of the SRAMs' 52.0 mW in the window, 31.0 mW is the fakeram views' own
 Liberty power and 21.0 mW the figures that the specification adds (3.0 mW
@@ -802,15 +799,12 @@ Open items
   picoseconds worse than the block alone. Releases 1.1 to 1.3 keep 6 ps,
   and of them only release 1.3 is signed off.
 * Release 1.2 is not signed off: its logic power in the window is
-  28.292 mW against the target of 27.17 mW (``signoff/pending``). On the
-  layout of runs/16 its power recovery took its whole result back, and its
-  SLVT share is 27.8% where it was 15.4% with the recovery (runs/13).
+  27.516 mW against the target of 27.17 mW (``signoff/pending``). Its
+  flow swaps SLVT cells to LVT by slack after the router's power recovery
+  (SLVT 5.1%, setup +10.9 ps, runs/17).
   Every other check of sign-off and every own check passes. The target
   is 10% below release 1.1's logic power of runs/10 (30.192 mW); release
   1.1's layout of runs/16 gives 30.466 mW.
-* Release 1.3's routed clock tree spreads over 43.8 ps against the own
-  budget of 41.7 ps (runs/16), and its own clock tree check fails on
-  that. Sign-off passes, with its port registers within its own limit.
 * Release 1.1 is not signed off: sign-off's equivalence check leaves 72
   registers of lane 0's weight-update products undecided
   (``signoff/pending``). Synthesis of the patched RTL maps those products in

@@ -160,13 +160,13 @@ among them, and make ended without an error.
      - 27.8%
    * - Power in the window, total and logic (mW)
      - 79.656; 27.516 (80.431; 28.292)
-     - 88.964; 32.9
+     - 88.964; 32.923
    * - Power over the whole run (mW)
      - 56.239 (at most release 1.1's 56.695)
-     - 60.6
-   * - IR drop in the window, VDD and VSS
-     - 1.089%; 0.809%
-     - as runs/16 (not read again this round)
+     - 60.600
+   * - IR drop, VDD and VSS
+     - 1.089%; 0.809% (window)
+     - 0.916%; 0.822% (sign-off's run; its window was not run again)
    * - Clock skew, own check (ps)
      - 40.9 (47.0)
      - 37.3 (41.7), passes
@@ -188,4 +188,6 @@ What this round does not show
   after it holds release 1.2's figure. Its goal of 27.17 mW stays open.
 * The bench and the RTL did not change this round; the cases of runs/16
   ran in sign-off's bench check of each release in the record run (in
-  Verilator), and in the CI run of the four-state simulator's benches.
+  Verilator), and in CI's bench steps: ``bash .ci/run`` on a clean clone
+  of commit 6d14cfa with an empty environment and an empty HOME gave 18
+  passed, 0 failed in 1,062 s, while the session shared the machine.

@@ -284,3 +284,13 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - as above
      - as above
+   * - :doc:`17-layout-holds`, record run
+     - 6d14cfa
+     - clock balance on the routed layout (1.2, 1.3) and threshold recovery by slack (1.2), whole sign-off with --record: 1.0 PASS (29 passed), 1.1 OPEN (equiv listed), 1.2 OPEN (power goal listed, 27.516 mW), 1.3 PASS at 0.833 ns (30 passed), own clock skew check of 1.3 passes (37.3 against 41.7 ps); 1.0 and 1.1 DEFs equal to runs/16
+     - +26.6 (1.0, 1.1), +10.9 (1.2), +16.8 (1.3)
+     - 0
+     - +4.1 (1.0), +7.1 (1.1), +6.9 (1.2), +6.9 (1.3, FF)
+     - 0
+     - 0
+     - 8,105 (1.0), 8,118 (1.1), 8,194 (1.2), 8,350 (1.3)
+     - 52,209 (1.0), 52,337 (1.1), 53,263 (1.2), 55,106 (1.3)
