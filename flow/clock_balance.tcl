@@ -2,10 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # CLOCK BALANCE ON ROUTED WIRES
 # The tree builder balances clk on its own estimate, and routing adds to the
-# spread by an amount that changes with the netlist: release 1.3's gated
-# branches of the lanes' combiners and the loop filter's capture came out
-# 2 to 4 ps past the skew budget on the router's extraction, one netlist
-# after they had passed by 4.6 ps. This stage times the routed layout as
+# spread by an amount that changes with the netlist by a few gates, most of
+# all behind the clock gates of the lanes' combiners and the loop filter's
+# capture, which lie far from the root. This stage times the routed layout as
 # scripts/check_clock_tree.py reads it (the slow corner, the router's
 # extraction, no derates: the earliest arrival of any clk sink against the
 # latest), and while the spread is over the target it sizes up one clock

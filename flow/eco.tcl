@@ -24,8 +24,7 @@ set_dont_use $hold_cells
 # The router's power recovery below is all or nothing: where its last step,
 # which resizes some 8,000 cells at once, lands under its margin, it takes
 # its whole result back, and on which netlist that happens changes with a
-# few gates (release 1.2 after the reset mends: -2.773 ps, nothing kept).
-# This step follows it in every case. Each SLVT cell goes back to its LVT
+# few gates. This step follows it in every case. Each SLVT cell goes back to its LVT
 # twin, the cell with the most setup slack first, and keeps the swap only
 # where the worst slack at its outputs stays at or above the margin; a swap
 # that costs more is undone alone. The twins share the footprint and the
