@@ -440,7 +440,7 @@ are their findings.
        What they leave the top at 1.2 GHz (33 ps) is in :doc:`integration`.
      - Sign-off's port budgets at 0.833 ns; ``make fast-check-views``, which
        read 216.2 ps of ``bin_`` setup margin and 242.6 ps of ``sym_``
-       margin in runs/14, and 203.7 and 204.9 ps on the layout of runs/16
+       margin in runs/14, and 207.3 and 201.1 ps on the layout of runs/17
    * - F2
      - The skew budget of 47 ps came from the port budgets' remainder in
        thirds, which gives 11 ps at 0.833 ns. Release 1.2 met its budget
@@ -475,7 +475,7 @@ are their findings.
        4,168 cycles, as at 0.941 ns.
      - Sign-off's power and ir checks of release 1.3, which confirm that the
        workload ran clk at 0.833 ns: 89.237 mW in the window, IR drop
-       1.396% (runs/14); 88.973 mW and 1.628% in runs/16
+       1.396% (runs/14); 88.964 mW and 0.916% in runs/17
    * - F5
      - The expected gaps were taken from release 1.0's records, though the
        first run uses release 1.2.

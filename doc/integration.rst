@@ -560,9 +560,9 @@ The budgets therefore leave the top 833 - 375 - 425 = 33 ps of each
 ``clk`` period, where release 1.0 left 141 ps, for its own wire and
 buffers between the blocks and for the spread of the port registers around
 the mean arrival at both ends. The block's own port paths keep
-203.7 ps (``bin_`` setup) and 204.9 ps (``sym_`` clock to output) beyond
-their budgets at SS in the read-back of the views of runs/16, and 20.6 and
-29.2 ps of hold at FF (not read again for runs/17). That margin is the block's, and the top cannot
+207.3 ps (``bin_`` setup) and 201.1 ps (``sym_`` clock to output) beyond
+their budgets at SS in the read-back of the views of runs/17's layout, and
+21.2 and 31.8 ps of hold at FF. That margin is the block's, and the top cannot
 count on it without a change of the specification's budgets. The insertion
 delays of release 1.3's routed tree, measured as release 1.0's:
 
@@ -755,9 +755,7 @@ typical corner in runs/16 (releases 1.2 and 1.3 in runs/17), those of releases 1
 Of the SRAMs' 52.0 mW in the window, 31.0 mW is the fakeram views' own
 Liberty power and 21.0 mW the figures that the specification adds (3.0 mW
 for each of the four weight macros, 1.5 mW for each of the six buffer
-banks). Over the whole run the Liberty part is 30.0 mW. Earlier notes gave
-all 51.0 mW of the whole run as the specification's figures, which was
-wrong.
+banks). Over the whole run the Liberty part is 30.0 mW.
 
 The static drop inside the block, with ideal supplies at its pins, is taken
 at the window's power:
@@ -778,8 +776,8 @@ at the window's power:
      - 1.089%
      - 1.911%
    * - 1.3
-     - 1.628%
-     - 1.372%
+     - 0.916%
+     - 2.084%
 
 The SRAMs' current sets the drop of releases 1.0 and 1.1, which is the same
 in the window as over the whole run. In every release the worst VDD node

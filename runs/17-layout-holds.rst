@@ -179,11 +179,48 @@ figures. Release 1.2's setup slack fell from +38.5 to +10.9 ps, as the
 threshold recovery spends slack down to its margin; the hold stage's
 setup floor on sign-off's extraction is 10 ps.
 
+Clean clone
+-----------
+
+A clean clone of commit c989320, whose changes after 6d14cfa are
+documents and two comments of ``flow/clock_balance.tcl`` and
+``flow/eco.tcl``, ran ``make -j3 signoff`` without ``--record`` into an
+empty build folder (1 h 37 min, exit status 0). It rebuilt the four final
+DEFs byte for byte (bf05a5e6..., 791025dd..., adca05ad..., 9e5e9403...),
+and each release's record check found every figure equal to its row in
+``runs/signoff.csv`` within the record's tolerance, with no figure missing
+on either side:
+
+.. code-block:: text
+
+   SIGNOFF PASS meq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF OPEN meq_eco (not signed off): 30 passed; open: equiv; not applicable: antenna, rebuilt, levels
+           fail logic_power_mw: 27.516 (at most 27.17) [open: ...]
+   SIGNOFF OPEN meq_power (not signed off): 30 passed; open: goals; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS meq_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   clk            204.7          242.0    300  37.3   41.7
+   CLOCK TREE CHECK PASS
+
+Every own check of every release passed again. Release 1.3's views, read
+back in the same run, give its port paths these margins beyond their
+budgets, and read back within 0.70 ps of sign-off in all eight figures:
+
+.. code-block:: text
+
+   SETUP AT SS (clk 833 ps, uncertainty 28 ps, L 208.5 ps at an ideal edge, outputs at 4 fF)
+     bin_ setup                 375 ps     98      207.3  bin_data[47]     met
+     sym_ clock to output       425 ps     82      201.1  sym_sob          met
+   HOLD AT FF (clk 833 ps, uncertainty 8 ps, L 125.8 ps at an ideal edge, outputs at 4 fF)
+     bin_ hold                    0 ps     98       21.2  bin_data[89]     met
+     sym_ clock to output         0 ps     82       31.8  sym_data[0]      met
+
+``bash .ci/run`` on a second clean clone of commit c989320, with an empty
+environment and an empty HOME, gave 18 passed, 0 failed in 540 s while
+the sign-off above shared the machine.
+
 What this round does not show
 -----------------------------
 
-* No clean clone rebuilt the layouts or ran the whole sign-off again this
-  round, as runs/16 did.
 * The power recovery is left in the flow as it was; only the new step
   after it holds release 1.2's figure. Its goal of 27.17 mW stays open.
 * The bench and the RTL did not change this round; the cases of runs/16

@@ -294,3 +294,13 @@ later RTL change needs a reason from a report, a review or a failing test.
      - 0
      - 8,105 (1.0), 8,118 (1.1), 8,194 (1.2), 8,350 (1.3)
      - 52,209 (1.0), 52,337 (1.1), 53,263 (1.2), 55,106 (1.3)
+   * - :doc:`17-layout-holds`, clean clone
+     - c989320
+     - clean clone, one make -j3 signoff in 1 h 37 min from an empty build folder: four final DEFs byte-identical to the record run's, verdicts as in the record run, every record item passed (17, 17, 18 and 17), every own check passes, release 1.3's clock tree check among them
+     - as above
+     - 0
+     - as above
+     - 0
+     - 0
+     - as above
+     - as above
