@@ -166,7 +166,7 @@ among them, and make ended without an error.
      - 60.600
    * - IR drop, VDD and VSS
      - 1.089%; 0.809% (window)
-     - 0.916%; 0.822% (sign-off's run; its window was not run again)
+     - 0.916%; 0.822% (window; 1.628%; 0.822% in runs/16)
    * - Clock skew, own check (ps)
      - 40.9 (47.0)
      - 37.3 (41.7), passes
@@ -217,6 +217,25 @@ budgets, and read back within 0.70 ps of sign-off in all eight figures:
 ``bash .ci/run`` on a second clean clone of commit c989320, with an empty
 environment and an empty HOME, gave 18 passed, 0 failed in 540 s while
 the sign-off above shared the machine.
+
+Release 1.3's IR drop
+---------------------
+
+Release 1.3's sign-off takes its power and IR drop in the window
+(``signoff/window_fast.toml``). Its VDD drop fell from 1.628% (11.4 mV) on
+the layout of runs/16 to 0.916% (6.41 mV) on this one. To find why, a
+clone of commit ae2ebd1 rebuilt runs/16's final DEF of release 1.3
+(cd825467..., as recorded there) and ran ``signoff run
+signoff/meq_fast.toml --only power,ir`` on it: 1.6276%, 11.4 mV at
+``clkbuf_leaf_60_clk`` (40.662, 122.31), the north edge's rail end beside
+the bin buffer's upper bank. There the hold stage of runs/16 had put a
+BUFx16f at the clock pin of bin-buffer SRAM ``g_bank[1].g_macro[0]``,
+whose pin led the mean of ``clk`` by 15.8 ps against the stage's limit of
+15 ps. After this round's clock balance the pin leads by 14.9 ps, the
+hold stage adds no buffer, and that node reads 5.45 mV. The worst node is
+now ``clkbuf_3_1__f_clk`` at (40.689, 121.77), 0.6 um away. The cells at
+that rail end, not the window's power (88.973 against 88.964 mW), set the
+figure.
 
 What this round does not show
 -----------------------------
