@@ -360,19 +360,6 @@ that brings the pin nearest to 7.5 ps ahead, because a later SRAM clock
 needs more hold padding at the SRAM's inputs. BUFx12 put that pin 5.3 ps
 ahead, and the spread was 207.5 to 243.4 ps (35.9 ps, runs/13).
 
-On the layouts after the reset mends, the ``clk`` arrivals spread over
-44.9 ps in releases 1.0 and 1.1 (227.6 to 272.5 ps, runs/16) and 40.9 ps
-in release 1.2. Releases 1.2 and 1.3 run a clock balance on the routed
-layout before their hold stage (``flow/clock_balance.tcl``): it times the
-tree as the own check does and, while the spread is over 90% of the
-budget, sizes up the clock buffer or gate that drives the most late sinks
-and none near the earliest, keeping a size only where it narrows the
-spread. In release 1.3 it sized three buffers above the late gated
-branches (lane 1's and lane 2's combiners, the loop filter's capture,
-lane 0's re-read), and the tree spreads over 37.3 ps (204.7 to 242.0 ps)
-against 41.7 ps (runs/17); release 1.2 is under its target and is left
-as it is.
-
 The cause lies at the pin. ``g_macro[0]`` of bank 1 stands in the west
 column of the bin buffer, and its clock pin faces the 6 um channel to the
 next column, which holds no rows. Its leaf buffer therefore stands on the
@@ -386,7 +373,21 @@ in all against 10.9 ps for the registers' mean. For release 1.3 the leaf
 buffer was moved next to the pin before the trees were balanced, but the
 detailed placer put it back on the same row and the routed lead stayed at
 24.1 ps (runs/14). The hold stage's clock buffer at the pin therefore stays
-as the repair.
+as the repair. On release 1.3's layout of runs/17 that pin leads the mean
+by 14.9 ps, under the limit, and gets no buffer.
+
+On the layouts after the reset mends, the ``clk`` arrivals spread over
+44.9 ps in releases 1.0 and 1.1 (227.6 to 272.5 ps, runs/16) and 40.9 ps
+in release 1.2. Releases 1.2 and 1.3 run a clock balance on the routed
+layout before their hold stage (``flow/clock_balance.tcl``): it times the
+tree as the own check does and, while the spread is over 90% of the
+budget, sizes up the clock buffer or gate that drives the most late sinks
+and none near the earliest, keeping a size only where it narrows the
+spread. In release 1.3 it sized three buffers above the late gated
+branches (lane 1's and lane 2's combiners, the loop filter's capture,
+lane 0's re-read), and the tree spreads over 37.3 ps (204.7 to 242.0 ps)
+against 41.7 ps (runs/17); release 1.2 is under its target and is left
+as it is.
 
 Timing after the tree
 ~~~~~~~~~~~~~~~~~~~~~
